@@ -105,3 +105,8 @@ max = 4000
 [[goal]]
 figure = "bench_max_hit_latency"
 max = 5
+
+# Outline fixed at RTL freeze: 52% utilization on the L, 3:2 bounding box of 230.85 x 153.90 um
+[[goal]]
+figure = "die_area_um2"
+max = 35528

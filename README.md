@@ -41,6 +41,7 @@ judged by `signoff run signoff/tpf.toml --record` (report excerpts in `runs/firs
 | target (the specification's limit) | measured | where |
 |---|---|---|
 | `signoff run` in all four modes | SIGNOFF OPEN: 27 checks pass (the record among them) and two fail (clocks, electrical), both listed in `signoff/pending`; not signed off | `runs/first_signoff.rst` |
+| die area at most 35,528 um2: the outline fixed at RTL freeze (230.85 x 153.90 um box, L of 24,869 um2) | 35,528 um2 box, 24,869 um2 L | sign-off `goals`, `make utilization-check` |
 | 830 MHz (1.205 ns) at SS, 0.63 V, 100 C, 5% OCV, 36 ps uncertainty, setup in every mode | worst +16.2 ps (func, capture and mbist at SS); shift +1.09 ns | sign-off `slack`, 84 of 84 items |
 | hold at SS, TT and FF in every mode | worst +1.6 ps (FF) | sign-off `slack` |
 | register clock-pin slew at most 60 ps at TT | 67.4 ps on one pin of 12,395 (open) | sign-off `clocks` |
