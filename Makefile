@@ -16,7 +16,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 # stage it touches.
 SYNTH_INPUTS := $(RTL) $(CONSTRAINTS) $(wildcard flow/*.mk) flow/scan_insert.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/pre_resize.tcl flow/post_detail_place.tcl scripts/scan_chains.tcl
+PLACE_INPUTS := flow/post_global_place.tcl flow/placement_guide.tcl flow/scan_stitch.tcl flow/pre_resize.tcl flow/post_detail_place.tcl scripts/scan_chains.tcl
 CTS_INPUTS := flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/route.mk
 FINISH_INPUTS := flow/final_report.tcl
@@ -114,6 +114,21 @@ clock-check:
 slvt-check:
 	$(PYTHON) scripts/slvt_share.py $(SLVT_NETLIST)
 
+# Placement report
+# Long nets between the legs, setup at the slow corner and the congestion estimate of the placed design (or
+# REPORT_DB), with the unit picture beside it.
+REPORT_DB ?= $(RESULTS)/3_place.odb
+REPORT_OUT := $(BUILD)/placement_report
+
+.PHONY: placement-report
+placement-report: $(STAMPS)/place.done
+	@mkdir -p $(REPORT_OUT)
+	QT_QPA_PLATFORM=offscreen REPORT_DB=$(abspath $(REPORT_DB)) REPORT_SDC=$(abspath $(RESULTS)/3_place.sdc) \
+	  REPORT_PICTURE=$(abspath $(REPORT_OUT)/congestion.png) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placement_report.tcl RUN_LOG_NAME_STEM=placement_report \
+	  | grep -E '^(placement_report|  |worst slack|tns|Error)'
+	openroad -python -exit -no_splash scripts/layout_picture.py $(REPORT_DB) $(REPORT_OUT)/units.png
+
 # Scan chains
 # Traced from the placed database, or from another one given as SCAN_DB (the final layout, for example).
 SCAN := $(BUILD)/scan
@@ -127,16 +142,20 @@ scan-check: $(STAMPS)/place.done
 scan-shift: scan-check
 	$(PYTHON) scripts/scan_shift.py $(SCAN)/tpf.v $(SCAN)/scan_chains.tsv --out $(SCAN)/shift
 
-# IR drop at 1.25 times the BIST load, utilization on the L and the four-state reset simulation
+# IR drop at 1.25 times the heavier of the streaming and BIST loads, utilization on the L and the four-state reset
+# simulation. The streaming load takes the activity that the sign-off run records for the sustained-workload run.
 IR_DB ?= $(RESULTS)/6_final.odb
+IR_SPEF ?= $(RESULTS)/6_final.spef
+IR_ACTIVITY ?= $(BUILD)/signoff/activity/activity.tcl
 PLACED_DB ?= $(RESULTS)/3_place.odb
 FINAL_DB ?= $(RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 
 .PHONY: ir-check utilization-check reset-check reset-check-netlist
 ir-check:
-	IR_DATABASE=$(abspath $(IR_DB)) IR_SOURCES=$(CURDIR)/signoff/tpf.toml IR_LOAD=bist \
-	  IR_FOLDER=$(abspath $(BUILD)/ir_bist) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_bist
+	IR_DATABASE=$(abspath $(IR_DB)) IR_SOURCES=$(CURDIR)/signoff/tpf.toml IR_ACTIVITY=$(abspath $(IR_ACTIVITY)) \
+	  IR_SPEF=$(abspath $(IR_SPEF)) IR_FOLDER=$(abspath $(BUILD)/ir) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_check
 
 # The L's utilization is a target of the placed design (52% at the start); the final figure is printed beside it.
 utilization-check:

@@ -503,47 +503,66 @@ Placement follows the data flow:
 Power grid and IR
 -----------------
 
-The grid uses the M1 and M2 rails, straps on M5 to M7, and a dense mesh of wide M8 and M9 straps. The macros' M4 supply
-pins are strapped on M5. Signals route on M1 to M7 only.
+The grid uses the M1 and M2 rails, straps on M5 to M7, and a mesh of 2 um M8 and M9 straps at a 6 um pitch, the
+widest that keep the 1 um spacing of wide metal. The core M5 straps stand every 2.7 um, like M6, so that a cell beside
+a macro is at most 2.7 um of rail away from a via stack down from M5. The macros' M4 supply pins are strapped on M5
+every 1.08 um. Signals route on M1 to M7 only.
 
-Bump sites lie on a 50 um grid whose first site is 25 um in from the box's lower-left corner, over the L only, VDD and
-VSS alternating in a checkerboard. In the derived box the sites are at x = 25, 75, 125 and 175 um and y = 25, 75 and 125
-um. The two sites at (125, 75) and (175, 75) fall 1.6 um inside the notch, so eight sites remain:
+Bump sites lie on a 50 um grid whose first site is 15 um in from the box's lower-left corner. A site is used only when
+its whole 16 um pad lies over the L, and VDD and VSS alternate in a checkerboard. In the 230.85 x 153.90 um box the
+sites are at x = 15, 65, 115, 165 and 215 um and y = 15, 65 and 115 um. The three sites of the top row east of the
+notch's west edge (x = 92.34 um) are left out, so twelve remain:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 15 17 17 17 17 17
 
    * - y (um)
-     - x = 25
-     - x = 75
-     - x = 125
-     - x = 175
-   * - 125
+     - x = 15
+     - x = 65
+     - x = 115
+     - x = 165
+     - x = 215
+   * - 115
      - VDD
      - VSS
      - (notch)
      - (notch)
-   * - 75
-     - VSS
-     - VDD
      - (notch)
-     - (notch)
-   * - 25
+   * - 65
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 15
      - VDD
      - VSS
      - VDD
      - VSS
+     - VDD
 
-That leaves four bumps per rail, and each bump's pad footprint on the M9 straps is its rail's IR feed. With so few
-feeds, static IR is run on the first floorplan. The bump count is checked again when the outline is fixed.
+That gives six bumps per rail. A first site 25 um in would hold only eight whole pads, and would leave the southeast
+corner about 75 um from the nearest VDD bump. Each bump's pad footprint on the M9 straps is its rail's IR feed.
 
-The requirement is 3% per rail at 1.25 times the heavier of two loads, a prefetch-heavy streaming workload or MBIST with
-every SRAM cycling. Static drop is linear in current, so that is 2.4% at the load itself, 16.8 mV of the 0.7 V typical
-supply. Sign-off holds the streaming workload to 2.4% with the SRAM power from the kit's Liberty, whose clock energy
-gives 2.36 mW per 256-word macro and 4.6 mW per regfile at 830 MHz. That is above the requirement's 2 and 3 mW, so the
-check errs on the safe side, and no macro power is added on top. The BIST load is checked by the project's own script at
-1.25 times the required SRAM figures (8 x 2 + 4 x 3 = 28 mW of SRAM) against 3%.
+The requirement is 3% per rail at 1.25 times the heavier of two loads, a prefetch-heavy streaming workload or MBIST
+with every SRAM cycling. Static drop is linear in current, so that is 2.4% at the load itself, 16.8 mV of the 0.7 V
+typical supply. The project's own IR check runs both loads at 1.25 times, fed at the bump pads alone, and holds each
+rail to 3% under each of them:
+
+- Streaming takes the toggle rates and duties that sign-off records for the sustained-workload bench run, for the
+  cells and the SRAMs alike. The SRAMs then draw their Liberty power, 2.36 mW per 256-word macro and 4.6 mW per
+  regfile at 830 MHz, which is above the requirement's 2 and 3 mW.
+- MBIST puts every SRAM at the requirement's figure (8 x 2 + 4 x 3 = 28 mW) and the cells at their vectorless power,
+  with every clock gate open and 10% activity on the data inputs. That clocks every flop at full rate. The collars'
+  write data toggles more than 10% during a march, and the clocks of the idle functional logic are taken to cover it.
+  On the routed layout this gives the cells 29.4 mW, where the streaming bench run measures 16.1 mW.
+
+Both loads are taken at the typical corner with the placement's wire estimate, or with the SPEF when one is given. On
+the routed layout the MBIST load is the heavier, 57.4 mW against 53.5 mW, and its clock buffers beside the regfiles
+set the worst drop. With this grid and these bumps rebuilt on a copy of that layout, the worst drop at 1.25 times is
+1.29% on VDD and 1.38% on VSS. Sign-off's own IR check, on the streaming workload with its own extraction, is separate
+and holds 2.4% at the load itself.
 
 Timing budgets
 --------------

@@ -45,8 +45,8 @@ include $(PROJECT_DIR)/flow/floorplan.mk
 
 # Placement
 export PLACE_DENSITY ?= 0.62
-# Scan chains are stitched by placement before resizing
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# The miss queue is placed again in the long leg, then scan chains are stitched by placement before resizing
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_detail_place.tcl
 

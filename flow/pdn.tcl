@@ -9,12 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # The core area is the L itself, so no rail or strap is drawn in the notch.
 # Each rail's bumps stand 50 um apart in a checkerboard, so most of the drop is spread across the upper
-# layers. M6 and M7 are as dense as M5, so that every SRAM has straps of both layers crossing it, and
-# M8 and M9 use the widest straps that keep the 1 um spacing of wide metal.
+# layers. M8 and M9 use the widest straps that keep the 1 um spacing of wide metal, and every SRAM has
+# M6 and M7 straps crossing it.
+# M5 comes down to the rails every 2.7 um. At 5.4 um a cell beside a macro could sit 5 um of M1 and M2
+# rail away from its via stack, and the clock buffers beside the regfiles lost 8 mV of their 17 mV there.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0

@@ -9,9 +9,7 @@ ROUTE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # 414 um2 and piled them up around the branch points, for a few ps more spread.
 # The double-spaced rule on the root nets made global route send some of them hundreds of microns round, so the
 # tree is built without it.
-# Routed, a leaf of 30 sinks spread over the stock cluster diameter reached 94 ps at a clock pin at the typical
-# corner, against sign-off's 60 ps, so leaves are also held to 20 um across.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -sink_clustering_size 30 -sink_clustering_max_diameter 20 -dont_use_dummy_load -apply_ndr none
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -sink_clustering_size 30 -dont_use_dummy_load -apply_ndr none
 export PRE_CTS_TCL = $(ROUTE_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(ROUTE_DIR)/post_cts.tcl
 # post_cts.tcl repairs once the constraints are read again against the built tree.

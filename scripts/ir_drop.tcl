@@ -1,37 +1,29 @@
-# Static IR drop fed at the bumps: IR_DATABASE=DB IR_SOURCES=TOML [IR_LOAD=bist|streaming] [IR_SDC=SDC] [IR_FOLDER=DIR] openroad -exit scripts/ir_drop.tcl
+# Static IR drop fed at the bumps, streaming and BIST loads: IR_DATABASE=DB IR_SOURCES=TOML [IR_ACTIVITY=TCL] [IR_SPEF=SPEF] [IR_SDC=SDC] [IR_FOLDER=DIR] openroad -exit scripts/ir_drop.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set database $::env(IR_DATABASE)
 set sources_file $::env(IR_SOURCES)
-set load [expr {[info exists ::env(IR_LOAD)] ? $::env(IR_LOAD) : "bist"}]
 set sdc [expr {[info exists ::env(IR_SDC)] ? $::env(IR_SDC) : "[file rootname $database].sdc"}]
-set folder [expr {[info exists ::env(IR_FOLDER)] ? $::env(IR_FOLDER) : "[file dirname $database]/ir_$load"}]
-file mkdir $folder
-set supply 0.7
-set macros {fakeram7_256x34 fakeram7_256x32 fakeregfile_128x64}
-
-# Loads
-# bist: the requirements' SRAM figures at 830 MHz, every SRAM cycling, at 1.25 times against 3%.
-# streaming: the SRAMs at their Liberty power (2.36 mW a 256-word macro, 4.6 mW a regfile), against 2.4%,
-# which is 3% at 1.25 times since the drop is linear in current.
-# In both, the cells draw their vectorless power at the typical corner: every clock gate open, 10% activity
-# on the data inputs propagated through the logic, test mode and scan off and the resets released. That
-# counts every flop's clock pin at full rate, but no clock tree before CTS.
-switch $load {
-  bist {
-    set scale 1.25
-    set limit_pct 3.0
-    set macro_mw [dict create fakeram7_256x34 2.0 fakeram7_256x32 2.0 fakeregfile_128x64 3.0]
-  }
-  streaming {
-    set scale 1.0
-    set limit_pct 2.4
-    set macro_mw {}
-  }
-  default {
-    error "IR_LOAD is bist or streaming, not $load"
+set folder [expr {[info exists ::env(IR_FOLDER)] ? $::env(IR_FOLDER) : "[file dirname $database]/ir"}]
+set activity [expr {[info exists ::env(IR_ACTIVITY)] ? $::env(IR_ACTIVITY) : ""}]
+set spef [expr {[info exists ::env(IR_SPEF)] ? $::env(IR_SPEF) : ""}]
+if {![file exists $database]} {
+  error "$database does not exist"
+}
+foreach input [list $sources_file $sdc $activity $spef] {
+  if {$input ne "" && ![file readable $input]} {
+    error "cannot read $input"
   }
 }
+file mkdir $folder
+
+# Both loads are judged at 1.25 times against 3% on each rail. Static drop is linear in current, so this is the
+# specification's 2.4% at the load itself.
+set supply 0.7
+set scale 1.25
+set limit_pct 3.0
+set macros {fakeram7_256x34 fakeram7_256x32 fakeregfile_128x64}
+set bist_macro_mw [dict create fakeram7_256x34 2.0 fakeram7_256x32 2.0 fakeregfile_128x64 3.0]
 
 # Views at the typical corner
 # The cells' Liberty goes first, since its units (ps) are the ones that the SDC is written in.
@@ -54,39 +46,18 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
+# Wire load
+# Without it every net's switching power would count the pin capacitance alone.
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set scene [sta::cmd_scene]
-
-# Instance power
-set_power_activity -input -activity 0.1
-set_power_activity -input_ports [get_ports {test_mode scan_enable scan_in*}] -activity 0 -duty 0
-set_power_activity -input_ports [get_ports {core_rst_n ring_rst_n tap_trst_n}] -activity 0 -duty 1
-set gate_enables [get_pins -hierarchical */ENA]
-if {[llength $gate_enables] > 0} {
-  set_power_activity -pins $gate_enables -activity 0 -duty 1
-}
-set cell_mw 0.0
-set sram_mw 0.0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $macro_mw $master]} {
-    set mw [dict get $macro_mw $master]
-  } else {
-    set sta_inst [sta::find_instance [$inst getName]]
-    if {$sta_inst eq "NULL"} continue
-    set mw [expr {1e3 * [lindex [sta::instance_power $sta_inst $scene] 3]}]
-  }
-  if {$master in $macros} {
-    set sram_mw [expr {$sram_mw + $mw}]
-  } else {
-    set cell_mw [expr {$cell_mw + $mw}]
-  }
-  psm::set_inst_power $inst $scene [expr {1e-3 * $scale * $mw}]
-}
-puts [format "load %s: SRAMs %.1f mW, cells %.1f mW, times %.2f: %.1f mW" $load $sram_mw $cell_mw $scale \
-  [expr {$scale * ($sram_mw + $cell_mw)}]]
 
 # Feeds
 # Each feed point becomes a square of its strap's width on the net's M9, and those squares are the only
@@ -155,34 +126,146 @@ foreach net_name {VDD VSS} {
   puts "feeds: $net_name at [llength $points] points"
 }
 
-# Drop per rail
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0
-set worst_pct 0.0
-foreach {net_name level} [list VDD $supply VSS 0.0] {
-  analyze_power_grid -net $net_name -voltage_file $folder/$net_name.voltage.csv
-  set stream [open $folder/$net_name.voltage.csv]
-  set columns [split [gets $stream] ,]
-  set instance_column [lsearch $columns Instance]
-  set voltage_column [lsearch $columns Voltage]
-  set drop 0.0
-  set where ""
-  while {[gets $stream line] >= 0} {
-    set fields [split $line ,]
-    set value [expr {abs([lindex $fields $voltage_column] - $level)}]
-    if {$value > $drop} {
-      set drop $value
-      set where [lindex $fields $instance_column]
+# Per-instance power of one load, in mW, with the SRAMs either at fixed figures or at their Liberty power
+proc instance_loads {fixed_mw} {
+  global block scene macros
+  set loads {}
+  set sram_mw 0.0
+  set cell_mw 0.0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $fixed_mw $master]} {
+      set mw [dict get $fixed_mw $master]
+    } else {
+      set sta_inst [sta::find_instance [$inst getName]]
+      if {$sta_inst eq "NULL"} continue
+      set mw [expr {1e3 * [lindex [sta::instance_power $sta_inst $scene] 3]}]
     }
+    if {$master in $macros} {
+      set sram_mw [expr {$sram_mw + $mw}]
+    } else {
+      set cell_mw [expr {$cell_mw + $mw}]
+    }
+    dict set loads [$inst getName] $mw
   }
-  close $stream
-  set pct [expr {100 * $drop / $supply}]
-  set worst_pct [expr {max($worst_pct, $pct)}]
-  puts [format "drop %s: %.2f mV (%.2f%%) at %s" $net_name [expr {1e3 * $drop}] $pct $where]
+  if {$sram_mw <= 0 || $cell_mw <= 0} {
+    error "no power for the SRAMs or the cells"
+  }
+  return [list $loads $sram_mw $cell_mw]
 }
 
-if {$worst_pct > $limit_pct} {
-  puts [format "FAIL ir_%s: %.2f%% is over the limit of %.1f%%" $load $worst_pct $limit_pct]
+# BIST load
+# Every SRAM cycles at the specification's figure. The cells draw their vectorless power: every clock gate open,
+# 10% activity on the data inputs propagated through the logic, test mode and scan off and the resets released.
+# That clocks every flop at full rate. The collars' write data toggles more than 10% during a march, and the
+# open clock gates of the idle functional logic are taken to cover it.
+set_power_activity -input -activity 0.1
+set_power_activity -input_ports [get_ports {test_mode scan_enable scan_in*}] -activity 0 -duty 0
+set_power_activity -input_ports [get_ports {core_rst_n ring_rst_n tap_trst_n}] -activity 0 -duty 1
+set gate_enables [get_pins -hierarchical */ENA]
+if {[llength $gate_enables] > 0} {
+  set_power_activity -pins $gate_enables -activity 0 -duty 1
+}
+lassign [instance_loads $bist_macro_mw] load_mw(bist) sram_mw(bist) cell_mw(bist)
+set source(bist) "SRAMs at 2 and 3 mW, cells vectorless"
+
+# Streaming load
+# With sign-off's activity from the sustained-workload bench run, every pin that the bench saw takes its toggle
+# rate and duty, and the others keep the vectorless settings above. Without it the vectorless estimate stands in.
+if {$activity ne ""} {
+  namespace eval ::so {}
+  source $activity
+  set known 0
+  set pins [get_pins -hierarchical *]
+  foreach pin $pins {
+    if {[info exists ::so::activity([string map {\\ {} / .} [get_full_name $pin]])]} {
+      incr known
+    }
+  }
+  if {$known == 0} {
+    error "$activity annotates no pin of $database"
+  }
+  set source(streaming) [format "SRAMs and cells at the bench activity (%d of %d pins)" $known [llength $pins]]
+} else {
+  set source(streaming) "SRAMs and cells vectorless, no bench activity given"
+}
+lassign [instance_loads {}] load_mw(streaming) sram_mw(streaming) cell_mw(streaming)
+
+set heavier [expr {$sram_mw(bist) + $cell_mw(bist) >= $sram_mw(streaming) + $cell_mw(streaming) ? "bist" : "streaming"}]
+foreach load {streaming bist} {
+  puts [format "load %s: SRAMs %.1f mW, cells %.1f mW, total %.1f mW, times %.2f: %.1f mW (%s)" $load \
+    $sram_mw($load) $cell_mw($load) [expr {$sram_mw($load) + $cell_mw($load)}] $scale \
+    [expr {$scale * ($sram_mw($load) + $cell_mw($load))}] $source($load)]
+}
+puts "heavier load: $heavier"
+
+# Drop per rail and load
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0
+set failed {}
+foreach {net_name level} [list VDD $supply VSS 0.0] {
+  set rail_pct 0.0
+  set rail_load ""
+  foreach load {streaming bist} {
+    # The solver adds each cell's own Liberty power at the present activity, which is the streaming load's, to
+    # the power set here. So that share is taken off, or every cell would count twice.
+    dict for {name mw} $load_mw($load) {
+      set extra_mw [expr {$scale * $mw - [dict get $load_mw(streaming) $name]}]
+      psm::set_inst_power [$block findInst $name] $scene [expr {1e-3 * $extra_mw}]
+    }
+    set voltages $folder/$net_name.$load.voltage.csv
+    file delete $voltages
+    analyze_power_grid -net $net_name -voltage_file $voltages
+
+    set stream [open $voltages]
+    set columns [split [gets $stream] ,]
+    set instance_column [lsearch $columns Instance]
+    set x_column [lsearch $columns "X location"]
+    set y_column [lsearch $columns "Y location"]
+    set voltage_column [lsearch $columns Voltage]
+    if {min($instance_column, $x_column, $y_column, $voltage_column) < 0} {
+      error "$voltages: unknown columns $columns"
+    }
+    set drop 0.0
+    set where ""
+    set rows 0
+    while {[gets $stream line] >= 0} {
+      set fields [split $line ,]
+      set voltage [lindex $fields $voltage_column]
+      if {![string is double -strict $voltage]} {
+        error "$voltages: cannot read $line"
+      }
+      incr rows
+      set value [expr {abs($voltage - $level)}]
+      if {$value > $drop} {
+        set drop $value
+        set where [format "%s (%.1f, %.1f)" [lindex $fields $instance_column] [lindex $fields $x_column] \
+          [lindex $fields $y_column]]
+      }
+    }
+    close $stream
+    if {$rows == 0} {
+      error "$voltages holds no voltage"
+    }
+
+    set pct [expr {100 * $drop / $supply}]
+    set verdict [expr {$pct > $limit_pct ? "FAIL" : "PASS"}]
+    puts [format "%s ir_%s %s: %.2f mV (%.2f%%) at %.2f times against %.1f%%, worst at %s" $verdict $load \
+      $net_name [expr {1e3 * $drop}] $pct $scale $limit_pct $where]
+    if {$pct >= $rail_pct} {
+      set rail_pct $pct
+      set rail_load $load
+    }
+  }
+  if {$rail_pct > $limit_pct} {
+    lappend failed $net_name
+  }
+  puts [format "%s ir %s: %.2f%% at %.2f times the %s load, limit %.1f%%" \
+    [expr {$rail_pct > $limit_pct ? "FAIL" : "PASS"}] $net_name $rail_pct $scale $rail_load $limit_pct]
+}
+
+if {[llength $failed] > 0} {
+  puts "FAIL ir: [join $failed { and }] over $limit_pct%"
   exit 1
 }
-puts [format "PASS ir_%s: %.2f%% within the limit of %.1f%%" $load $worst_pct $limit_pct]
+puts "PASS ir: both rails within $limit_pct% at $scale times both loads"
