@@ -11,13 +11,13 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 
 RTL := design.json $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-# config.mk includes the other settings files, and their repair margins reach every stage, so any of them reruns
-# the whole flow. Each later stage hashes only the scripts that it reads, so that a change reruns the flow from the
-# stage it touches.
-SYNTH_INPUTS := $(RTL) $(CONSTRAINTS) $(wildcard flow/*.mk) flow/scan_insert.tcl
+# config.mk includes the other settings files, and the repair margins of route.mk reach every stage, so a change to
+# them reruns the whole flow. clock_tree.mk serves the clock tree stage only. Each later stage hashes only the
+# scripts that it reads, so that a change reruns the flow from the stage it touches.
+SYNTH_INPUTS := $(RTL) $(CONSTRAINTS) flow/config.mk flow/floorplan.mk flow/route.mk flow/scan_insert.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/post_global_place.tcl flow/placement_guide.tcl flow/scan_stitch.tcl flow/pre_resize.tcl flow/post_detail_place.tcl scripts/scan_chains.tcl
-CTS_INPUTS := flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS := flow/clock_tree.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/route.mk
 FINISH_INPUTS := flow/final_report.tcl
 

@@ -50,5 +50,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_detail_place.tcl
 
-# Clock tree, routing and finishing
+# Clock tree
+include $(PROJECT_DIR)/flow/clock_tree.mk
+
+# Repair margins, routing and finishing
 include $(PROJECT_DIR)/flow/route.mk

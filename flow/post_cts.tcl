@@ -114,6 +114,159 @@ dict for {macro_name pins} $pins_of {
 }
 global_connect
 
+# Clock input buffer
+# The tree builder stands its two root buffers at the middle of the sinks' box, about 115 um east of the core_clk
+# pin, and leaves the port to drive that wire. A BUFx12 beside the pin drives it instead.
+estimate_parasitics -placement
+set clock_port [$block findBTerm core_clk]
+set port_box [$clock_port getBBox]
+set port_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set core [$block getCoreArea]
+set root_loads [lmap iterm [[$clock_port getNet] getITerms] {expr {[$iterm isInputSignal] ? [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}}]
+set port_x [expr {max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]) / double($units)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2 / double($units)}]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net core_clk -load_pins $root_loads -location [list $port_x $port_y] \
+  -buffer_name core_clk_input -net_name core_clk_trunk
+puts "post_cts: core_clk input buffer at ([format %.1f $port_x], [format %.1f $port_y]) um drives [llength $root_loads] root buffers"
+
+# Leaf balancing
+# The tree builder balances the clock gates' branches against the free registers only on average, and leaf groups
+# of the two kinds came out 50 ps apart at the slow corner. Every group of sinks on one net is timed here against the
+# latest group. Where every group below a buffer or clock gate is early by more than the tolerance, a delay buffer
+# goes in ahead of it, as high in the tree as possible, and the tree is timed again.
+set_propagated_clock [all_clocks]
+set ::units [$block getDbUnitsPerMicron]
+
+# Slow-corner delays of each buffer driving one BUFx12 input, measured on the placed tree
+set ::delay_steps {
+  BUFx6f_ASAP7_75t_L 15.7
+  BUFx3_ASAP7_75t_L 18.0
+  BUFx2_ASAP7_75t_L 20.6
+  BUFx12_ASAP7_75t_L 23.7
+  BUFx4_ASAP7_75t_L 26.5
+}
+set ::tolerance 8.0
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
+}
+
+# Latest group mean at or below a net, and the sink groups' means
+proc latest_below {net} {
+  set name [$net getName]
+  if {[info exists ::latest($name)]} {
+    return $::latest($name)
+  }
+  set result [expr {[dict exists $::means $name] ? [dict get $::means $name] : -1e9}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_tree_cell [$iterm getInst]]} continue
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set result [expr {max($result, [latest_below [$output getNet]])}]
+    }
+  }
+  set ::latest($name) $result
+  return $result
+}
+
+proc delay_cell {gap} {
+  set cell ""
+  set best 0
+  foreach {name delay} $::delay_steps {
+    if {$delay <= $gap + $::tolerance / 2 && $delay > $best} {
+      set cell $name
+      set best $delay
+    }
+  }
+  return $cell
+}
+
+proc place_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($::units)}] [expr {[$box yMin] / double($::units)}]]
+}
+
+# Top-down: delay the highest subtree that is early as a whole
+proc balance_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_tree_cell [$iterm getInst]]} continue
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set gap [expr {$::target - [latest_below [$output getNet]]}]
+    set cell [delay_cell $gap]
+    if {$gap > $::tolerance && $cell ne ""} {
+      insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $iterm]] -location [place_of $inst] \
+        -buffer_name clock_delay -net_name clock_delay_net
+      incr ::inserted
+    } else {
+      balance_net [$output getNet]
+    }
+  }
+
+  # Sinks that share a net with branches get a leaf buffer of their own
+  set name [$net getName]
+  if {![dict exists $::means $name]} return
+  set sink_pins {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_tree_cell [$iterm getInst]]} {
+      incr branches
+    } else {
+      lappend sink_pins [sta_pin $iterm]
+    }
+  }
+  if {$branches > 0 && $::target - [dict get $::means $name] > $::tolerance + 20.0} {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $name -load_pins $sink_pins \
+      -location [place_of [[$net getFirstOutput] getInst]] -buffer_name clock_delay -net_name clock_delay_net
+    incr ::inserted
+  }
+}
+
+set root_net [[$block findBTerm core_clk] getNet]
+set total 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set ::means {}
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[is_tree_cell [$iterm getInst]] || [$iterm getNet] eq "NULL"} continue
+    if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    dict lappend arrivals [[$iterm getNet] getName] [get_property $pin arrival_max_rise]
+  }
+  dict for {name times} $arrivals {
+    dict set ::means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  array unset ::latest
+  if {$pass == 1} {
+    set ::target [tcl::mathfunc::max {*}[dict values $::means]]
+  }
+  set ::inserted 0
+  balance_net $root_net
+  puts [format "post_cts: leaf balancing pass %d, %d groups from %.1f to %.1f ps against %.1f ps, %d delay buffers" \
+    $pass [dict size $::means] [tcl::mathfunc::min {*}[dict values $::means]] [tcl::mathfunc::max {*}[dict values $::means]] \
+    $::target $::inserted]
+  incr total $::inserted
+  if {$::inserted == 0} break
+}
+puts "post_cts: $total clock delay buffers"
+
 # Scan outputs
 # The functional constraints hold these ports constant, so the flow's port buffering left each on the AND gate
 # that ends its chain. A buffer beside each port separates it from that gate.

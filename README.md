@@ -118,7 +118,7 @@ and for the layout picture a Python with the `klayout` module (`$PYTHON_EXE scri
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement, flow checks, scan checks, the check scripts on bad inputs (quick set), early sign-off and floorplan targets |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS; each reruns only when the content of its inputs changes, and a change to any settings file (`flow/*.mk`) reruns them all |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS; each reruns only when the content of its inputs changes; a change to `flow/config.mk`, `floorplan.mk` or `route.mk` reruns them all, and one to `flow/clock_tree.mk` the flow from the clock tree |
 | `make signoff` | the flow to GDS, then `signoff run signoff/tpf.toml` and the project's own scripts on the final layout; fails if any of them fails |
 | `make bench` | `signoff run signoff/tpf.toml --only lock,design,bench` |
 | `make scan-check`, `make scan-shift` | chain balance and lockups, and the scan shift simulation (placed design, or `SCAN_DB`) |
