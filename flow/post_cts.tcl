@@ -114,6 +114,80 @@ dict for {macro_name pins} $pins_of {
 }
 global_connect
 
+# Wide leaves
+# The builder's clusters can take registers from channels on both sides of a cache macro. In run 7 a leaf of 30
+# registers over 66 um reached 58.8 ps at a clock pin at the typical corner straight after the tree, against
+# sign-off's 60 ps for the routed layout. A leaf whose registers span more than 40 um is cut at the widest gap along
+# its longer side, and the part further from the leaf buffer gets a buffer of its own, of the same cell and fed from
+# the same net, so that both parts stay at the same level of the tree. Balancing below then evens out their delays.
+set split_limit [expr {40 * $units}]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set leaf [$driver getInst]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+    lappend sinks [list $iterm {*}[center [[$iterm getInst] getBBox]]]
+  }
+  if {[llength $sinks] < 4} continue
+  set by_x [lsort -integer -index 1 $sinks]
+  set by_y [lsort -integer -index 2 $sinks]
+  set width [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+  set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+  if {$width + $height <= $split_limit} continue
+
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [expr {$axis == 1 ? $by_x : $by_y}]
+  set widest 0
+  set cut 1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set parts [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+  lassign [center [$leaf getBBox]] leaf_x leaf_y
+  set distances {}
+  set centres {}
+  foreach part $parts {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $part {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set x [expr {$sum_x / [llength $part]}]
+    set y [expr {$sum_y / [llength $part]}]
+    lappend centres [list $x $y]
+    lappend distances [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+  }
+  set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clock_split_$split_count]
+  set split_net [odb::dbNet_create $block clock_split_net_$split_count]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $split_net
+  foreach entry [lindex $parts $far] {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  lassign [lindex $centres $far] x y
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "post_cts: %s split, %d of %d registers over %.1f um to %s" [$net getName] \
+    [llength [lindex $parts $far]] [llength $sinks] [expr {($width + $height) / double($units)}] [$buffer getName]]
+  incr split_count
+}
+global_connect
+puts "post_cts: $split_count wide leaves split"
+
 # Clock input buffer
 # The tree builder stands its two root buffers at the middle of the sinks' box, about 115 um east of the core_clk
 # pin, and leaves the port to drive that wire. A BUFx12 beside the pin drives it instead.
