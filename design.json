@@ -37,7 +37,7 @@
   ],
   "bench": {
     "top": "tpf_tb",
-    "files": ["tb/tpf_reference.sv", "tb/tpf_ring_master.sv", "tb/tpf_tap_driver.sv", "tb/tpf_tb.sv"],
+    "files": ["tb/tpf_sram_fault_pkg.sv", "tb/tpf_reference.sv", "tb/tpf_ring_master.sv", "tb/tpf_tap_driver.sv", "tb/tpf_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

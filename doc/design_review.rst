@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by working concrete cases through
 findings (R1 to R11) and the lesser ones (L1 to L11), then three cases found afterwards by working the plan's own rules
 (P1 to P3), the six counterexamples that the Murphi models gave against the first rules (M1 to M6), and one weakness
 found by the testbench (W1). Each row gives the failing case, the fix or the reason for none, and the run or check that
-covers it. In the model cases, cycles count from the first event.
+covers it. In the model cases, cycles count from the first event. Where a rule can be taken out of a copy of the RTL,
+the copy is a sign-off fault (a patch in ``tests/cases/faults``), named in the last column, and sign-off's ``faults``
+check expects the named run to fail on it.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +25,18 @@ covers it. In the model cases, cycles count from the first event.
      - high
      - Probes use idle slots only and never make a bubble. The candidate queue drops its oldest. A repeat of the last
        page neither trains nor predicts, and a candidate is offered only when the next prefetch page advances.
-     - ``strided_hits``, ``same_page_hits``, ``random_hits``, each held to 1,000 lookups per 1,000 cycles
+     - ``strided_hits``, ``same_page_hits``, ``random_hits``, each held to 1,000 lookups per 1,000 cycles. An RTL copy
+       whose waiting probes make their own bubbles fails ``strided_hits`` and ``random_hits``, which see a walk in an
+       all-hit stream (fault ``r1_probe_bubble``).
    * - R2
      - Entry 5 is freed without a fill while a lookup for page P is in L1 with its match bit for entry 5 set. A miss for
        page Q takes entry 5 in the next cycle, and at L3 the stale bit answers the lookup with Q's translation.
      - high
      - At L3 the match of an entry freed or allocated since L1 is dropped, and only a fresh compare against the recent
        allocations counts for it.
-     - pipeline model, ``directed``
+     - pipeline model, ``directed``. An RTL copy without the mask passes the bench. We read the RTL as making the case
+       unreachable there: the free entry is picked a cycle ahead, so a freed entry is allocated again two edges after
+       its free at the earliest, when no lookup that matched it before the free is still short of L3.
    * - R3
      - A demand for page P merges into the prefetch walk for P, and an invalidation then makes the entry older, so the
        walk is dropped on return with the demand inside. Under a demand backlog the prefetch entry could also never
@@ -38,7 +44,8 @@ covers it. In the model cases, cycles count from the first event.
      - high
      - The first demand merge turns the entry into a demand entry, with demand priority, no threshold, and answers to
        its waiters whatever the epoch.
-     - protocol model, ``directed``
+     - protocol model, ``directed``. An RTL copy in which a merge leaves the entry a prefetch entry fails ``directed``
+       (fault ``r3_merge_keeps_prefetch``).
    * - R4
      - Merging was capped at four waiters, and later requests went to a replay queue served only in idle slots. One
        request per cycle to a missing page with a 60-cycle walk filled it, since a streaming requester leaves no idle
@@ -47,21 +54,29 @@ covers it. In the model cases, cycles count from the first event.
      - A pool of 2 x ``MISS_QUEUE_ENTRIES`` waiting requests replaces the waiter slots and the replay queue.
        ``req_ready`` is high only while the queue, the pool and the response buffer have room for all lookups in
        flight.
-     - ``miss_bursts``
+     - ``miss_bursts``. An RTL copy whose ``req_ready`` ignores the pool fails there (fault ``r4_pool_unchecked``).
    * - R5
      - With ``rsp_ready`` low, hits for page P wait in the response buffer while an invalidation of P scans and is
        acknowledged. When ``rsp_ready`` rises, P's old translation leaves after the acknowledge.
      - high
      - The acknowledge also waits until the responses formed before the scan ended have left the west port (made
        stricter by P1).
-     - protocol model, ``invalidation``
+     - protocol model, ``invalidation``. An RTL copy whose acknowledge does not wait for the responses already formed
+       fails ``invalidation`` (fault ``r5_ack_before_responses``).
    * - R6
      - At an invalidation the queue holds demand entries and four unissued prefetch entries, with all credits out.
        Demand-first issue gives each returning credit to new demand misses, so the older prefetch entries never leave
        and the acknowledge never comes.
      - high
      - At the epoch change, unissued older prefetch entries are freed and issued ones are dropped on return.
-     - ``invalidation``, under a demand-miss backlog with the acknowledge latency reported
+     - ``invalidation``, in two cases under a demand-miss backlog. In the second the miss queue is full at the
+       invalidation, with unissued prefetch entries among the demand entries and every credit out, the threshold is
+       above the queue size, and new demand misses take each returning credit for 3,000 cycles. The acknowledge must
+       come within the bound that the design gives with that walker, derived in the testbench, and came after 937
+       cycles. An RTL copy that keeps the older unissued prefetch entries fails ``invalidation`` and ``directed``,
+       whose acknowledges never come (fault ``r6_old_prefetch_stays``). A copy that keeps them and issues them after
+       the demand entries, as the first rules did, fails ``invalidation``, where the acknowledge came only after the
+       backlog ended, 4,120 cycles in (fault ``r6_old_prefetch_kept``).
    * - R7
      - A core reset of the block alone clears its credits and miss queue while the walker still holds requests. The old
        credits then overfill the count, and an old response for index 2 lands in the entry now walking another page,
@@ -78,7 +93,9 @@ covers it. In the model cases, cycles count from the first event.
      - Reset synchronizers assert asynchronously and hold their domain's readies and valids low at once.
        ``tap_trst_n`` clears the TAP controller, instruction and BIST control registers asynchronously. All of them
        stay off the chains.
-     - ``core_reset``, ``ring_tap_reset``, ``reset_lengths``, four-state reset simulation with TCK stopped
+     - ``core_reset``, ``ring_tap_reset``, ``reset_lengths``, four-state reset simulation with TCK stopped. An RTL
+       copy whose reset synchronizers assert only at a clock edge fails every run at power-up (fault
+       ``r8_sync_reset_assert``).
    * - R9
      - TDO launched at the falling edge (10 ns) must arrive 10 ns before the next rising edge, that is at its own
        launch, so slack is about -0.2 ns in ``func``, ``capture`` and ``mbist`` whatever the layout.
@@ -134,13 +151,15 @@ covers it. In the model cases, cycles count from the first event.
      - Two fills in a row to one set picked the same victim, and the second overwrote the first.
      - low
      - A fill updates the set's PLRU state.
-     - ``directed``
+     - ``directed``. An RTL copy that picks the victim from the row as read, without the fill made to that set at the
+       last edge, passes the bench.
    * - L7
      - BIST left tags and data at zero with valid bits set, and walk responses could arrive while BIST held the SRAMs.
      - low
      - The ports are held not-ready while BIST is selected. BIST runs after a core reset with the links idle, and a core
        reset follows it.
-     - ``mbist``, followed by a reset and traffic
+     - ``mbist``, followed by a reset and traffic. An RTL copy that keeps ``req_ready`` up while BIST is selected fails
+       ``mbist`` and ``ring_tap_reset`` (fault ``l7_ready_during_bist``).
    * - L8
      - Done and the pass bits could cross into ``tap_tck`` separately, so a pass bit could be read before its compare.
      - low
@@ -169,7 +188,8 @@ covers it. In the model cases, cycles count from the first event.
      - high
      - The acknowledge waits until the scan is done and no older entry is left (an older demand entry counts until its
        last waiter's response is formed), then for every response formed up to then to complete its west handshake.
-     - protocol model, ``invalidation``
+     - protocol model, ``invalidation``. An RTL copy that counts the responses once the scan ends, whatever older
+       entries are left, fails ``invalidation`` and ``ring`` (fault ``p1_ack_ignores_old_entries``).
    * - P2
      - Prefetch issue that merely stops at the threshold leaves unissued prefetch entries in the queue for good, since
        they themselves keep the occupancy at the threshold. Once they fill the queue, ``req_ready`` stays low and the
@@ -177,14 +197,19 @@ covers it. In the model cases, cycles count from the first event.
      - high
      - While occupancy is at or above the threshold, no prefetch entry is allocated and every unissued prefetch entry is
        freed, except one that gains a demand merge in that cycle.
-     - ``directed`` (threshold lowered under unissued prefetches), ``workload``
+     - ``directed`` (threshold lowered under unissued prefetches), ``workload``. An RTL copy that keeps the unissued
+       prefetch entries at the threshold fails ``directed``, whose threshold sweep then sees the prefetch walk sent in
+       every trial (fault ``p2_threshold_keeps_prefetch``).
    * - P3
      - ``req_ready`` takes a demand against the last free entry, and in the same cycle a probe at L3 allocates that entry
        as a prefetch. The demand reaches L3 with no entry left.
      - high
      - A prefetch allocates only when the free entries outnumber the demand lookups in flight, counting one being
        accepted in that cycle. Otherwise it is dropped.
-     - pipeline model, ``miss_bursts``, ``directed``
+     - pipeline model, ``miss_bursts``, ``directed``. An RTL copy in which neither ``req_ready`` nor the probe's
+       allocation leaves an entry for the demand lookups in flight fails ``directed`` and ``core_reset`` (fault
+       ``p3_probes_uncounted``). A copy without the probe's own rule passes, as ``req_ready`` still counts the probes
+       in flight.
    * - M1
      - ``rsp_ready`` is low. Entry E returns with request A waiting while B, for the same page, is in flight and was
        taken against the last free buffer place. A's walked response takes that place, and B then hits through the
@@ -192,21 +217,25 @@ covers it. In the model cases, cycles count from the first event.
      - high
      - A walked-response bubble counts as a lookup in flight for the response buffer, and is made only while the buffer
        has room for every lookup and walked bubble in flight plus one.
-     - protocol model, pipeline model, ``directed``
+     - protocol model, pipeline model, ``directed``. An RTL copy that leaves walked bubbles out of the buffer's count
+       fails ``directed``, ``miss_bursts``, ``invalidation``, ``core_reset`` and ``reset_lengths`` (fault
+       ``m1_answer_bubble_uncounted``).
    * - M2
      - A probe for P allocates entry 0 as an unissued prefetch at its L3 in cycle 4. A demand for P taken in cycle 1
        reaches L3 in cycle 5 and merges into entry 0 through the fresh compare. An invalidation taken in cycle 5 frees
        entry 0 at the epoch change, and the request is lost.
      - high
      - The epoch change, like the threshold, keeps an entry that gains a demand merge in that cycle.
-     - pipeline model, ``directed``
+     - pipeline model, ``directed``. An RTL copy in which a merge at the epoch change leaves the entry a prefetch entry
+       fails ``directed`` (fault ``m2_epoch_frees_merged``).
    * - M3
      - A probe for P0 allocates entry 0 in cycle 4, a demand for P1 allocates entry 1 in cycle 5, and an invalidation is
        taken in cycle 5. Entry 0 is freed as an unissued older prefetch while the walk port, seeing no unissued demand
        entry, issues it. Its walk response later finds entry 0 free or reused. The threshold gives the same case.
      - high
      - The walk port never issues an entry that the epoch change or the threshold frees in that cycle.
-     - pipeline model, ``directed``
+     - pipeline model, ``directed``. An RTL copy whose walk port issues such an entry fails ``directed`` and
+       ``core_reset`` (fault ``m3_issue_freed_prefetch``).
    * - M4
      - A probe for P allocates entry 0 in cycle 4 and issues in cycle 5. A demand for P taken in cycle 3 compares in L1
        in cycle 5. The walk returns a fault in cycle 6, and in cycle 7 the entry is freed as a faulting prefetch while
@@ -217,7 +246,7 @@ covers it. In the model cases, cycles count from the first event.
      - pipeline model, ``directed``. In two of its sweeps an invalidation is taken three cycles after the demand and
        new misses follow every cycle, so the merged waiter waits behind the scan while the misses reuse the lowest
        entries. An RTL copy without the rule fails there, because the freed entry walks another page and the waiter
-       is answered walked with that page's translation instead of the fault.
+       is answered walked with that page's translation instead of the fault (fault ``m4_free_on_merge``).
    * - M5
      - Request A for P, taken in cycle 0, misses and entry 0 walks. The walk returns a fault in cycle 6, and A's fault
        response is formed at L3 in cycle 12. Request B for P, taken in cycle 9, matched entry 0 in L1 and merges at L3
@@ -236,7 +265,8 @@ covers it. In the model cases, cycles count from the first event.
      - A current good entry takes its fill slot as soon as it returns, and the fill does not free it. An entry is freed
        once it is filled or needs no fill, has no waiter left, has no bubble of its own in flight and gains no merge in
        that cycle.
-     - pipeline model, ``directed``
+     - pipeline model, ``directed``. An RTL copy whose fill frees the entry whatever waiters it has gained fails every
+       run but ``same_page_hits`` (fault ``m6_fill_frees_entry``).
    * - W1
      - Waiters of one entry are answered lowest pool place first, and walked responses get only the bubbles that fills
        and scan steps leave. Under a sustained miss backlog a waiter in a high place can wait thousands of cycles, 3,473

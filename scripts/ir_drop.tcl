@@ -217,6 +217,26 @@ foreach {net_name level} [list VDD $supply VSS 0.0] {
     file delete $voltages
     analyze_power_grid -net $net_name -voltage_file $voltages
 
+    # The current sinks that the solver used must add up to the load printed above. Its own total power is no proof,
+    # since there a power set here replaces the cell's Liberty power, while in the currents the two add.
+    set deck $folder/$net_name.$load.sp
+    write_pg_spice -net $net_name $deck
+    set stream [open $deck]
+    set sink_amps 0.0
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^I\d+ \S+ 0 DC (\S+)$} $line -> amps]} {
+        set sink_amps [expr {$sink_amps + $amps}]
+      }
+    }
+    close $stream
+    file delete $deck
+    set sink_mw [expr {1e3 * $supply * $sink_amps}]
+    set load_total_mw [expr {$scale * ($sram_mw($load) + $cell_mw($load))}]
+    if {abs($sink_mw - $load_total_mw) > 0.01 * $load_total_mw} {
+      error [format "solver current sinks of %.1f mW on %s against %.1f mW, %.2f times the %s load" $sink_mw \
+        $net_name $load_total_mw $scale $load]
+    }
+
     set stream [open $voltages]
     set columns [split [gets $stream] ,]
     set instance_column [lsearch $columns Instance]

@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = ROOT / "tests" / "reset_xcheck" / "tpf_reset_tb.sv"
+BENCH = ROOT / "tests" / "cases" / "reset_xcheck" / "tpf_reset_tb.sv"
 CASES = ["together", "tck_stopped", "core_alone", "ring_alone", "tap_alone", "first_traffic"]
 CELL_LIBRARIES = [
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
@@ -24,7 +24,7 @@ CELL_LIBRARIES = [
 # Non-reset registers whose load the netlist folds into a feedback mux, so that the load reads the register's own
 # unknown and the kit model keeps it unknown for ever. They are simulated with a flop that powers up to a random bit.
 POWERUP_REGISTERS = ["u_miss_queue.entry_waiters["]
-POWERUP_MODEL = ROOT / "tests" / "reset_xcheck" / "tpf_powerup_flop.v"
+POWERUP_MODEL = ROOT / "tests" / "cases" / "reset_xcheck" / "tpf_powerup_flop.v"
 
 parser = argparse.ArgumentParser(prog="reset_xcheck.py")
 parser.add_argument("--netlist", type=Path, help="gate-level netlist of tpf, simulated in place of the RTL")
@@ -87,7 +87,8 @@ else:
             continue
         sources[matches[0]] = replacement.resolve()
         print(f"NOTE {design['files'][matches[0]]} replaced by {replacement}")
-macro_models = [ROOT / "sim" / f"{name}.sv" for name in design["macros"]]
+# The macro models import the package through which a bench plants SRAM faults
+macro_models = [ROOT / "tb" / "tpf_sram_fault_pkg.sv"] + [ROOT / "sim" / f"{name}.sv" for name in design["macros"]]
 
 cell_folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
 cells = [cell_folder / name for name in CELL_LIBRARIES]

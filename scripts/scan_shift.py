@@ -13,7 +13,8 @@ ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 KIT_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
-MACRO_MODELS = ["sim/fakeram7_256x34.sv", "sim/fakeram7_256x32.sv", "sim/fakeregfile_128x64.sv"]
+MACRO_MODELS = ["tb/tpf_sram_fault_pkg.sv", "sim/fakeram7_256x34.sv", "sim/fakeram7_256x32.sv",
+                "sim/fakeregfile_128x64.sv"]
 CHAINS = 16
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\((\s*\))?", re.MULTILINE)
@@ -70,7 +71,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     # Inputs
-    model_files = [KIT / name for name in KIT_FILES] + [ROOT / "tests/scan_shift/cells.v"] + \
+    model_files = [KIT / name for name in KIT_FILES] + [ROOT / "tests/cases/scan_shift/cells.v"] + \
         [ROOT / name for name in MACRO_MODELS]
     try:
         lengths, parities = read_chains(arguments.description)
@@ -103,7 +104,7 @@ def main():
     observed_file = out / "observed.txt"
     observed_file.unlink(missing_ok=True)
     compile_command = ["iverilog", "-g2012", "-o", str(out / "scan_shift.vvp"), "-s", "scan_shift_tb",
-                       *map(str, model_files), str(out / "netlist.v"), str(ROOT / "tests/scan_shift/scan_shift_tb.sv")]
+                       *map(str, model_files), str(out / "netlist.v"), str(ROOT / "tests/cases/scan_shift/scan_shift_tb.sv")]
     run_command = ["vvp", "-n", str(out / "scan_shift.vvp"), f"+cycles={cycles}",
                    f"+stimulus={out / 'stimulus.mem'}", f"+observed={observed_file}"]
     for command, log in ((compile_command, "compile.log"), (run_command, "run.log")):

@@ -1,21 +1,30 @@
 #!/usr/bin/env bash
-# Self-test of the check scripts on bad inputs: scripts/selftest.sh [--quick]
+# Self-test of the check scripts on bad inputs: scripts/selftest.sh [--quick] [CHECK...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
 
+# Named checks limit the run to their cases. slvt-check and the netlist reset cases take their netlist from the
+# scan-check control.
+all_checks="scan-check scan-shift slvt-check reset-check utilization clock-check ir-check"
 quick=0
-if [ "${1:-}" = "--quick" ]; then
-  quick=1
-elif [ $# -gt 0 ]; then
-  echo "usage: scripts/selftest.sh [--quick]" >&2
-  exit 2
-fi
+checks=()
+for argument in "$@"; do
+  if [ "$argument" = "--quick" ]; then
+    quick=1
+  elif [[ " $all_checks " == *" $argument "* ]]; then
+    checks+=("$argument")
+  else
+    echo "usage: scripts/selftest.sh [--quick] [CHECK...], CHECK one of: $all_checks" >&2
+    exit 2
+  fi
+done
 
 # Inputs
 placed_db=$(realpath -m "${PLACED_DB:-build/tpf/results/asap7/tpf/base/3_place.odb}")
 cts_db=$(realpath -m "${CTS_DB:-build/tpf/results/asap7/tpf/base/4_cts.odb}")
 sources=$(realpath -m "${IR_SOURCES:-signoff/tpf.toml}")
+activity=$(realpath -m "${IR_ACTIVITY:-build/tpf/signoff/activity/activity.tcl}")
 out=$(realpath -m "${SELFTEST_DIR:-build/selftest/run}")
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PYTHON=${PYTHON:-python3}
@@ -42,8 +51,13 @@ clock_check() {
     run RUN_SCRIPT="$root/scripts/clock_tree_check.tcl" RUN_LOG_NAME_STEM="clock_tree_$label"
 }
 
+# ir_check DATABASE SOURCES LABEL [NAME=VALUE...]: the settings go to the script, and IR_SCRIPT runs an edited copy
 ir_check() {
-  IR_DATABASE=$1 IR_SOURCES=$2 IR_LOAD=bist IR_FOLDER=$out/ir/$3 openroad -exit -threads 1 -no_splash scripts/ir_drop.tcl
+  local database=$1 sources=$2 label=$3
+  shift 3
+  env -u IR_ACTIVITY -u IR_SPEF -u IR_SDC -u IR_SCRIPT IR_DATABASE="$database" IR_SOURCES="$sources" \
+    IR_FOLDER="$out/ir/$label" "$@" \
+    sh -c 'exec openroad -exit -threads 1 -no_splash "${IR_SCRIPT:-scripts/ir_drop.tcl}"'
 }
 
 floorplan_check() {
@@ -56,12 +70,18 @@ export out root
 # run_case CHECK INPUT EXPECTED SECONDS COMMAND...
 # EXPECTED is an extended regular expression that the output must contain, or "pass" for a control run on the
 # good input. A bad input counts only when its check exits non-zero and prints the expected failure.
+selected() {
+  [ ${#checks[@]} -eq 0 ] || [[ " ${checks[*]} " == *" $1 "* ]]
+}
+
 record() {
+  selected "$1" || return 0
   printf '%-15s %-46s %s\n' "$1" "$2" "$3" | tee -a "$out/results.txt"
 }
 
 run_case() {
   local check=$1 input=$2 expected=$3 seconds=$4
+  selected "$check" || return 0
   shift 4
   local log
   log=$out/logs/$(printf '%s-%s' "$check" "$input" | tr -c 'A-Za-z0-9.-' '_').log
@@ -86,9 +106,11 @@ run_case() {
   fi
 }
 
-# prepare CHECK INPUT COMMAND... builds a bad input, and a failure here is a problem of the self-test.
+# prepare CHECK INPUT COMMAND... builds a bad input, and a failure here is a problem of the self-test. For a check
+# left out of the run it makes nothing and returns 1.
 prepare() {
   local check=$1 input=$2
+  selected "$check" || return 1
   shift 2
   local log
   log=$out/logs/$(printf 'make-%s-%s' "$check" "$input" | tr -c 'A-Za-z0-9.-' '_').log
@@ -116,7 +138,7 @@ scan_lane() {
   while read -r mutation expected input; do
     prepare scan-check "$input" env MUTANT_DB="$placed_db" MUTANT_CHAINS="$good/scan_chains.tsv" \
       MUTATION="$mutation" MUTANT_OUT="$inputs/$mutation.odb" \
-      openroad -no_init -exit -threads 1 -no_splash tests/bad_inputs/scan_mutant.tcl &&
+      openroad -no_init -exit -threads 1 -no_splash tests/cases/bad_inputs/scan_mutant.tcl &&
       run_case scan-check "$input" "$expected" 300 scan_check "$inputs/$mutation.odb" "$inputs/$mutation"
     rm -f "$inputs/$mutation.odb"
   done <<'EOF'
@@ -133,11 +155,11 @@ EOF
 
   run_case scan-check "missing database" "does not exist" 120 scan_check "$inputs/missing.odb" "$inputs/missing"
   prepare scan-check "description with a wrong header" \
-    "$PYTHON" tests/bad_inputs/make_inputs.py chains header "$good/scan_chains.tsv" "$inputs/header.tsv" &&
+    "$PYTHON" tests/cases/bad_inputs/make_inputs.py chains header "$good/scan_chains.tsv" "$inputs/header.tsv" &&
     run_case scan-check "description with a wrong header" "FAIL scan chains: cannot read" 60 \
       "$PYTHON" scripts/scan_chains.py "$inputs/header.tsv" "$good/tpf.v"
   prepare scan-check "description with a short line" \
-    "$PYTHON" tests/bad_inputs/make_inputs.py chains short_line "$good/scan_chains.tsv" "$inputs/short.tsv" &&
+    "$PYTHON" tests/cases/bad_inputs/make_inputs.py chains short_line "$good/scan_chains.tsv" "$inputs/short.tsv" &&
     run_case scan-check "description with a short line" "FAIL scan chains: cannot read" 60 \
       "$PYTHON" scripts/scan_chains.py "$inputs/short.tsv" "$good/tpf.v"
   : > "$inputs/empty.v"
@@ -153,7 +175,7 @@ EOF
   fi
   if full; then
     prepare scan-shift "chain 5 inversion flipped" \
-      "$PYTHON" tests/bad_inputs/make_inputs.py chains parity "$good/scan_chains.tsv" "$inputs/parity.tsv" &&
+      "$PYTHON" tests/cases/bad_inputs/make_inputs.py chains parity "$good/scan_chains.tsv" "$inputs/parity.tsv" &&
       run_case scan-shift "chain 5 inversion flipped" "FAIL chain 5" 900 \
         "$PYTHON" scripts/scan_shift.py "$good/tpf.v" "$inputs/parity.tsv" --out "$out/shift/parity"
     run_case scan-shift "chain cut, with its description" "FAIL chain [0-9]+ pattern" 900 \
@@ -164,7 +186,7 @@ EOF
   run_case scan-shift "description with a wrong header" "FAIL scan shift: cannot read" 60 \
     "$PYTHON" scripts/scan_shift.py "$good/tpf.v" "$inputs/header.tsv" --out "$out/shift/header"
   prepare scan-shift "cell without a model" \
-    "$PYTHON" tests/bad_inputs/make_inputs.py unknown_cell "$good/tpf.v" "$inputs/unknown_cell.v" &&
+    "$PYTHON" tests/cases/bad_inputs/make_inputs.py unknown_cell "$good/tpf.v" "$inputs/unknown_cell.v" &&
     run_case scan-shift "cell without a model" "FAIL scan shift: cannot read.*no simulation model" 120 \
       "$PYTHON" scripts/scan_shift.py "$inputs/unknown_cell.v" "$good/scan_chains.tsv" --out "$out/shift/unknown"
   run_case scan-shift "iverilog not on PATH" "FileNotFoundError.*iverilog" 60 \
@@ -179,13 +201,13 @@ netlist_lane() {
 
   local netlist=$out/inputs/scan/good/tpf.v
   for attempt in $(seq 60); do
-    [ -s "$out/inputs/scan/good/tpf.v" ] && break
+    [ -s "$out/inputs/scan/good/tpf.v" ] || ! { selected slvt-check || selected reset-check; } && break
     sleep 5
   done
   if [ -s "$netlist" ]; then
     run_case slvt-check "placed netlist (control)" pass 60 "$PYTHON" scripts/slvt_share.py "$netlist"
     prepare slvt-check "26% of the cells renamed to SLVT" \
-      "$PYTHON" tests/bad_inputs/make_inputs.py slvt "$netlist" "$inputs/slvt.v" --share 26 &&
+      "$PYTHON" tests/cases/bad_inputs/make_inputs.py slvt "$netlist" "$inputs/slvt.v" --share 26 &&
       run_case slvt-check "26% of the cells renamed to SLVT" "FAIL slvt_share: 26" 60 \
         "$PYTHON" scripts/slvt_share.py "$inputs/slvt.v"
   else
@@ -199,7 +221,7 @@ netlist_lane() {
   local edit file
   for edit in request_ready response_valid syntax; do
     prepare reset-check "RTL edit $edit" \
-      "$PYTHON" tests/bad_inputs/make_inputs.py rtl "$edit" "$inputs/rtl_$edit" || continue
+      "$PYTHON" tests/cases/bad_inputs/make_inputs.py rtl "$edit" "$inputs/rtl_$edit" || continue
     file=$(ls "$inputs/rtl_$edit"/*.sv)
     case $edit in
       request_ready) expected="FAIL together: core control outputs known.*req_ready" ;;
@@ -218,17 +240,29 @@ netlist_lane() {
   run_case reset-check "simulation time-out" "FAIL together: simulation finished: timed out" 300 \
     "$PYTHON" scripts/reset_xcheck.py --case together --timeout 0 --out "$out/reset/timeout"
 
+  # Netlist run, whose power-up stand-in must report an unknown that reaches a waiter count after reset
+  if full && [ -s "$netlist" ]; then
+    run_case reset-check "placed netlist (control)" pass 600 \
+      "$PYTHON" scripts/reset_xcheck.py --netlist "$netlist" --case together --out "$out/reset/netlist"
+    prepare reset-check "unknown into a waiter count in the netlist" \
+      "$PYTHON" tests/cases/bad_inputs/make_inputs.py unknown_waiter "$netlist" "$inputs/unknown_waiter.v" &&
+      run_case reset-check "unknown into a waiter count in the netlist" \
+        "FAIL together: simulation free of run-time errors: ERROR .*entry_waiters.* stored an unknown" 600 \
+        "$PYTHON" scripts/reset_xcheck.py --netlist "$inputs/unknown_waiter.v" --case together \
+        --out "$out/reset/unknown_waiter"
+  fi
+
   run_case utilization "placed database (control)" pass 300 floorplan_check "$placed_db"
   run_case utilization "placed database, bounds 55 to 60%" "FAIL utilization" 300 floorplan_check "$placed_db" --utilization 55 60
   prepare utilization "every tenth cell removed" \
-    openroad -python -exit -threads 1 -no_splash tests/bad_inputs/floorplan_mutant.py "$placed_db" cells_removed "$inputs/cells_removed.odb" &&
+    openroad -python -exit -threads 1 -no_splash tests/cases/bad_inputs/floorplan_mutant.py "$placed_db" cells_removed "$inputs/cells_removed.odb" &&
     run_case utilization "every tenth cell removed" "FAIL utilization" 300 floorplan_check "$inputs/cells_removed.odb"
   rm -f "$inputs/cells_removed.odb"
   if full; then
     local mutation expected input
     while read -r mutation expected input; do
       prepare utilization "$input" \
-        openroad -python -exit -threads 1 -no_splash tests/bad_inputs/floorplan_mutant.py "$placed_db" "$mutation" "$inputs/$mutation.odb" &&
+        openroad -python -exit -threads 1 -no_splash tests/cases/bad_inputs/floorplan_mutant.py "$placed_db" "$mutation" "$inputs/$mutation.odb" &&
         run_case utilization "$input" "$expected" 300 floorplan_check "$inputs/$mutation.odb"
       rm -f "$inputs/$mutation.odb"
     done <<'EOF'
@@ -253,14 +287,23 @@ layout_lane() {
   run_case clock-check "placed database without a tree" "^FAIL slow" 600 clock_check "$placed_db" slow placed
 
   run_case ir-check "missing database" "does not exist" 600 ir_check "$inputs/missing.odb" "$sources" missing
+  run_case ir-check "missing constraints" "cannot read .*missing.sdc" 600 \
+    ir_check "$placed_db" "$sources" no_sdc IR_SDC="$inputs/missing.sdc"
+  run_case ir-check "missing activity file" "cannot read .*missing_activity.tcl" 600 \
+    ir_check "$placed_db" "$sources" no_activity IR_ACTIVITY="$inputs/missing_activity.tcl"
+  prepare ir-check "activity of another netlist" \
+    "$PYTHON" tests/cases/bad_inputs/make_inputs.py activity "$inputs/foreign_activity.tcl" &&
+    run_case ir-check "activity of another netlist" "annotates no pin" 1200 \
+      ir_check "$placed_db" "$sources" foreign IR_ACTIVITY="$inputs/foreign_activity.tcl"
   local edit expected
-  for edit in no_vss unparsed; do
+  for edit in no_vss unparsed off_strap; do
     case $edit in
       no_vss) expected="has no sources.VSS" ;;
       unparsed) expected="cannot read the VDD feed" ;;
+      off_strap) expected="feed point .* of VDD lies on none of its M9 straps" ;;
     esac
     prepare ir-check "sources edit $edit" \
-      "$PYTHON" tests/bad_inputs/make_inputs.py sources "$edit" "$sources" "$inputs/$edit.toml" &&
+      "$PYTHON" tests/cases/bad_inputs/make_inputs.py sources "$edit" "$sources" "$inputs/$edit.toml" &&
       run_case ir-check "sources edit $edit" "$expected" 1200 ir_check "$placed_db" "$inputs/$edit.toml" "$edit"
   done
 
@@ -270,13 +313,13 @@ layout_lane() {
   else
     run_case clock-check "database with its tree (control)" pass 600 clock_check "$cts_db" slow control
     prepare clock-check "40 ps clock-path slew in the SDC" \
-      "$PYTHON" tests/bad_inputs/make_inputs.py sdc "$inputs/slew_constraints" --clock-slew 40 &&
+      "$PYTHON" tests/cases/bad_inputs/make_inputs.py sdc "$inputs/slew_constraints" --clock-slew 40 &&
       run_case clock-check "40 ps clock-path slew in the SDC" "clock slew .* over the SDC" 600 \
         clock_check "$cts_db" slow slew "$inputs/slew_constraints"
     local mutation input
     while read -r mutation expected input; do
       prepare clock-check "$input" env MUTANT_DB="$cts_db" MUTATION="$mutation" MUTANT_OUT="$inputs/clock_$mutation.odb" \
-        openroad -no_init -exit -threads 1 -no_splash tests/bad_inputs/clock_mutant.tcl &&
+        openroad -no_init -exit -threads 1 -no_splash tests/cases/bad_inputs/clock_mutant.tcl &&
         run_case clock-check "$input" "$expected" 600 clock_check "$inputs/clock_$mutation.odb" slow "$mutation"
       rm -f "$inputs/clock_$mutation.odb"
     done <<'EOF'
@@ -285,17 +328,33 @@ weak skew.*over leaf buffer swapped to HB1xp67
 EOF
   fi
   run_case ir-check "placed database (control)" pass 3600 ir_check "$placed_db" "$sources" control
+  if [ -f "$activity" ]; then
+    run_case ir-check "placed database, bench activity (control)" pass 3600 \
+      ir_check "$placed_db" "$sources" activity IR_ACTIVITY="$activity"
+  else
+    record ir-check "$activity" "PROBLEM: no activity file"
+  fi
+  prepare ir-check "cell power counted twice" \
+    "$PYTHON" tests/cases/bad_inputs/make_inputs.py ir_script double_count "$inputs/ir_drop_double.tcl" &&
+    run_case ir-check "cell power counted twice" "solver current sinks .* against" 3600 \
+      ir_check "$placed_db" "$sources" double IR_SCRIPT="$inputs/ir_drop_double.tcl"
   prepare ir-check "one bump for each supply" \
-    "$PYTHON" tests/bad_inputs/make_inputs.py sources single_far "$sources" "$inputs/single_far.toml" &&
+    "$PYTHON" tests/cases/bad_inputs/make_inputs.py sources single_far "$sources" "$inputs/single_far.toml" &&
     run_case ir-check "one bump for each supply" "FAIL ir_bist" 3600 ir_check "$placed_db" "$inputs/single_far.toml" single_far
 }
 
 # Run
 start=$SECONDS
 echo "self-test of the check scripts in $out ($([ "$quick" -eq 1 ] && echo quick || echo full))"
-scan_lane &
-netlist_lane &
-layout_lane &
+lane() {
+  local check
+  for check in "${@:2}"; do
+    selected "$check" && { "$1" & return; }
+  done
+}
+lane scan_lane scan-check scan-shift
+lane netlist_lane slvt-check reset-check utilization
+lane layout_lane clock-check ir-check
 wait
 
 problems=$(grep -c PROBLEM "$out/results.txt")

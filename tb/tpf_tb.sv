@@ -2,6 +2,7 @@
 module tpf_tb;
   import tpf_pkg::*;
   import tpf_reference::*;
+  import tpf_sram_fault_pkg::*;
 
   // The design's default size, which the bench never overrides
   localparam int MISS_QUEUE_ENTRIES = 40;
@@ -1750,6 +1751,80 @@ module tpf_tb;
     expect_miss.delete();
   endtask
 
+  // Walker of the older-prefetch case: each credit and each response comes 200 to 240 cycles after its request, so
+  // demand entries still wait at every credit while the scan holds back the answers that would free entries
+  localparam int BACKLOG_WALK_MIN = 200;
+  localparam int BACKLOG_WALK_MAX = 240;
+  localparam int BACKLOG_CYCLES = 3000;
+
+  // The specification sets no time for the acknowledge, so we hold it to what the design guarantees with this walker.
+  // The older prefetch entries are freed at the epoch change. An older demand entry issues within one round-robin pass
+  // of the 40 entries: the 8 held credits (16 cycles), then 5 credit rounds of at most 240 cycles plus 11 through the
+  // port and the walker's one credit per cycle. Its walk answers within 240 cycles plus 19 behind other responses and
+  // through the registers. Its waiter gets a slot within one pass of the 80 pool places, at one slot in two with fills
+  // first (16 at most), and is formed 4 cycles later. Settle and drain add 12. The scan, at most 2 x 256 slots plus
+  // fills, ends well before.
+  localparam int BACKLOG_ACK_BOUND = 16 + 5 * (BACKLOG_WALK_MAX + 11) + BACKLOG_WALK_MAX + 19 +
+                                     2 * (POOL_ENTRIES + 1 + 16) + 4 + 12;
+
+  // Design review R6: at an invalidation the queue holds demand entries and unissued prefetch entries with every
+  // credit out, and demand misses keep coming. The threshold is set above the queue size, so only the epoch change
+  // can free the older prefetch entries, and the acknowledge must come while the backlog lasts.
+  task automatic older_prefetch_behind_backlog();
+    logic [31:0] status;
+    int prefetch_entries;
+    int waiting_demand;
+
+    set_walker(BACKLOG_WALK_MIN, BACKLOG_WALK_MAX, BACKLOG_WALK_MIN, BACKLOG_WALK_MAX);
+    write_register(CSR_CONTROL, CONTROL_RESET | 32'h7F0);
+    credit_hold = 1'b1;
+    make_streams(4, 2);
+    clear_traffic();
+    traffic_weight[KIND_STREAM] = 1;
+    gap_percent = 70;
+    traffic_on = 1'b1;
+    cycles(120);
+    traffic_on = 1'b0;
+    cycles(20);
+
+    // Unissued prefetch entries: the occupancy less the demand pages and the prefetch walks out. The unissued demand
+    // entries must cover the two credit rounds that can come before the scan ends, since no entry is freed until
+    // then, and with fewer the old prefetch entries could issue in a gap of the backlog.
+    read_register(CSR_STATUS, status);
+    prefetch_entries = int'(status[6:0]) - page_pending.num();
+    for (int i = 0; i < 64; i++) begin
+      if (walks[i].valid && walks[i].kind == WALK_KIND_PREFETCH && !page_pending.exists(walks[i].page)) begin
+        prefetch_entries--;
+      end
+    end
+    waiting_demand = int'(status[6:0]) - prefetch_entries - walker_outstanding();
+    $display("older prefetch case: %0d entries, %0d unissued prefetch and %0d unissued demand entries, %0d credits out",
+             status[6:0], prefetch_entries, waiting_demand, WALK_CREDITS - block_credits);
+    if (prefetch_entries < 4 || waiting_demand < 2 * WALK_CREDITS || block_credits != 0) begin
+      fail($sformatf("bench error: older prefetch case with %0d unissued prefetch and %0d demand entries, %0d credits",
+                     prefetch_entries, waiting_demand, block_credits));
+    end
+
+    // Demand misses on every cycle across the invalidation, and the credits back once it is taken
+    clear_traffic();
+    traffic_weight[KIND_NEW] = 1;
+    traffic_on = 1'b1;
+    invalidate(random_page(), 0);
+    wait_accepted(100);
+    credit_hold = 1'b0;
+    ack_bound = BACKLOG_ACK_BOUND;
+    max_ack_latency = 0;
+    cycles(BACKLOG_CYCLES);
+    if (ack_id.size() != 0) begin
+      fail($sformatf("no acknowledge after %0d cycles of demand backlog, bound %0d", BACKLOG_CYCLES,
+                     BACKLOG_ACK_BOUND));
+    end
+    wait_drained(6000, "older prefetch entries behind a demand backlog");
+    $display("older prefetch case: acknowledge after %0d cycles, bound %0d", max_ack_latency, BACKLOG_ACK_BOUND);
+    ack_bound = 0;
+    write_register(CSR_CONTROL, CONTROL_RESET);
+  endtask
+
   task automatic run_invalidation();
     page_t pages[$];
     page_t target;
@@ -1881,6 +1956,8 @@ module tpf_tb;
     $display("FIGURE invalidation_ack_cycles %0d", max_ack_latency);
     report_walked_wait(1'b1);
     ack_bound = 0;
+
+    older_prefetch_behind_backlog();
   endtask
 
   task automatic run_core_reset();
@@ -2526,6 +2603,121 @@ module tpf_tb;
     expect_register(CSR_INVALIDATIONS, 32'h0, "INVALIDATIONS after core reset");
   endtask
 
+  // Planted SRAM faults
+  // A fault is written MACRO:KIND:ADDRESS:BIT, and a coupling fault adds the ADDRESS:BIT of its aggressor. MACRO is
+  // tag0 to tag3, data0 to data3 or regfile0 to regfile3, in the order of the pass bits. The mbist run plants each
+  // fault of this list in turn, or only the one given as +sram_fault=FAULT. Each macro gets one, and each macro type
+  // both stuck-at kinds and a coupling fault from above and from below.
+  string sram_faults[$] = '{
+    "tag0:stuck0:0:0", "tag1:stuck1:255:33", "tag2:coupling:17:5:200:5", "tag3:coupling:128:20:3:7",
+    "data0:coupling:255:31:0:0", "data1:coupling:64:16:65:16", "data2:stuck0:99:31", "data3:stuck1:1:0",
+    "regfile0:stuck1:127:63", "regfile1:coupling:0:0:127:63", "regfile2:coupling:100:40:20:41", "regfile3:stuck0:64:32"
+  };
+
+  // Plants the fault and returns its pass bit, or -1 after a bench error
+  function automatic int plant_sram_fault(string text);
+    string fields[$];
+    string field;
+    string instance_name;
+    fault_kind_e kind;
+    int numbers[4];
+    int macro;
+    int number;
+    string problem;
+
+    field = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ":") begin
+        fields.push_back(field);
+        field = "";
+      end else begin
+        field = {field, string'(text[i])};
+      end
+    end
+    macro = -1;
+    for (int index = 0; index < 4; index++) begin
+      if (fields[0] == $sformatf("tag%0d", index)) begin
+        macro = index;
+        instance_name = $sformatf("gen_way[%0d].u_tag_sram.", index);
+      end else if (fields[0] == $sformatf("data%0d", index)) begin
+        macro = 4 + index;
+        instance_name = $sformatf("gen_way[%0d].u_data_sram.", index);
+      end else if (fields[0] == $sformatf("regfile%0d", index)) begin
+        macro = 8 + index;
+        instance_name = $sformatf("gen_regfile[%0d].u_regfile.", index);
+      end
+    end
+    case (fields.size() > 1 ? fields[1] : "")
+      "stuck0": kind = FAULT_STUCK0;
+      "stuck1": kind = FAULT_STUCK1;
+      "coupling": kind = FAULT_COUPLING;
+      default: kind = FAULT_NONE;
+    endcase
+    if (macro < 0 || kind == FAULT_NONE || fields.size() != (kind == FAULT_COUPLING ? 6 : 4)) begin
+      fail($sformatf("bench error: cannot read SRAM fault %s", text));
+      return -1;
+    end
+    numbers = '{0, 0, 0, 0};
+    for (int i = 2; i < fields.size(); i++) begin
+      if ($sscanf(fields[i], "%d", number) != 1) begin
+        fail($sformatf("bench error: cannot read SRAM fault %s", text));
+        return -1;
+      end
+      numbers[i - 2] = number;
+    end
+    problem = plant(instance_name, kind, numbers[0], numbers[1], numbers[2], numbers[3]);
+    if (problem != "") begin
+      fail($sformatf("bench error: SRAM fault %s: %s", text, problem));
+      return -1;
+    end
+    return macro;
+  endfunction
+
+  // A new rising start with select held, then done
+  task automatic bist_rerun(output logic [28:0] bist_status);
+    logic [1:0] captured;
+    int polls;
+    tap_bist_control(2'b01, captured);
+    tap_bist_control(2'b11, captured);
+    polls = 0;
+    do begin
+      tap_bist_status(bist_status);
+      polls++;
+    end while (bist_status[0] !== 1'b1 && polls < 12);
+  endtask
+
+  // BIST must fail exactly the macro that holds the fault, in the same number of cycles
+  task automatic bist_with_faults(input int bist_cycles);
+    string wanted;
+    logic [28:0] bist_status;
+    logic [11:0] expected;
+    int macro;
+
+    if ($value$plusargs("sram_fault=%s", wanted)) begin
+      sram_faults = '{wanted};
+    end
+    foreach (sram_faults[i]) begin
+      macro = plant_sram_fault(sram_faults[i]);
+      if (macro < 0) begin
+        continue;
+      end
+      bist_rerun(bist_status);
+      remove();
+      expected = ~(12'(1) << macro);
+      $display("SRAM fault %s: BIST_STATUS %08h", sram_faults[i], bist_status);
+      if (bist_status[0] !== 1'b1 || bist_status[12:1] !== expected || int'(bist_status[28:13]) != bist_cycles) begin
+        fail($sformatf("SRAM fault %s: BIST status %08h, expected done, pass bits %03h and %0d cycles",
+                       sram_faults[i], bist_status, expected, bist_cycles));
+      end
+    end
+
+    // With the fault gone the next run passes and leaves the macros at their background
+    bist_rerun(bist_status);
+    if (bist_status[0] !== 1'b1 || bist_status[12:1] !== 12'hFFF) begin
+      fail($sformatf("BIST after the planted faults: status %08h", bist_status));
+    end
+  endtask
+
   task automatic run_mbist();
     logic [63:0] value;
     logic [3:0] captured_ir;
@@ -2623,6 +2815,7 @@ module tpf_tb;
     if (bist_status[0] !== 1'b1 || bist_status[12:1] !== 12'hFFF || int'(bist_status[28:13]) != bist_cycles) begin
       fail($sformatf("second BIST run: status %08h", bist_status));
     end
+    bist_with_faults(bist_cycles);
 
     // Deselect, core reset, and normal traffic
     tap_bist_control(2'b00, captured);
@@ -3580,7 +3773,8 @@ module tpf_tb;
     case (test_name)
       "strided_hits", "same_page_hits", "random_hits": watchdog_cycles = 15000;
       "ring_tap_reset": watchdog_cycles = 20000;
-      "miss_bursts", "core_reset", "reset_lengths", "mbist", "workload": watchdog_cycles = 40000;
+      "miss_bursts", "core_reset", "reset_lengths", "workload": watchdog_cycles = 40000;
+      "mbist": watchdog_cycles = 120000;
       "directed": watchdog_cycles = 210000;
       default: watchdog_cycles = 90000;
     endcase

@@ -1,4 +1,4 @@
-# Broken copy of a placed database: openroad -python -exit tests/bad_inputs/floorplan_mutant.py DB MUTATION OUT
+# Broken copy of a placed database: openroad -python -exit tests/cases/bad_inputs/floorplan_mutant.py DB MUTATION OUT
 import re
 import sys
 

@@ -1,4 +1,4 @@
-# Broken copy of a stitched database: MUTANT_DB=DB MUTANT_CHAINS=TSV MUTATION=NAME MUTANT_OUT=ODB openroad -no_init -exit tests/bad_inputs/scan_mutant.tcl
+# Broken copy of a stitched database: MUTANT_DB=DB MUTANT_CHAINS=TSV MUTATION=NAME MUTANT_OUT=ODB openroad -no_init -exit tests/cases/bad_inputs/scan_mutant.tcl
 
 foreach name {MUTANT_DB MUTANT_CHAINS MUTATION MUTANT_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -8,7 +8,7 @@ import shutil
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
+ROOT = Path(__file__).resolve().parents[3]
 CELL = re.compile(r"^(\s*[A-Za-z][A-Za-z0-9_]*_ASAP7_75t_)(R|L)(\s+\S+\s*\()", re.MULTILINE)
 PHYSICAL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)")
 FEED = re.compile(r'^(\s*)\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\],?\s*$')
@@ -84,6 +84,11 @@ def sources(arguments):
                 line = f"{indent}[ '{layer}', {x}, {y} ],"
             if arguments.edit == "no_vss" and net == "VSS":
                 continue
+            if arguments.edit == "off_strap" and net == "VDD" and len(feeds[net]) == 1:
+                # The M9 straps run north to south, so 3 um east puts the feed on the VSS strap between two VDD straps
+                indent, layer, x, y = feed.groups()
+                line = f'{indent}["{layer}", {float(x) + 3.0:.3f}, {y}],'
+                print(f"make_inputs: VDD feed at ({x}, {y}) moved to ({float(x) + 3.0:.3f}, {y})")
         kept.append(line)
     if not feeds.get("VDD") or not feeds.get("VSS"):
         raise SystemExit(f"make_inputs: {arguments.toml} has no VDD and VSS feeds")
@@ -141,6 +146,44 @@ def unknown_cell(arguments):
     print(f"make_inputs: {arguments.out} with scan_out_gate_0 as AND2x9")
 
 
+# Netlist whose first waiter-count flop samples an unknown, for the power-up stand-in of the reset simulation
+def unknown_waiter(arguments):
+    text = Path(arguments.netlist).read_text()
+    text = substitute(text, r"(\\u_miss_queue\.entry_waiters\[0\]\[0\]\S*\s*\([^;]*?\.D\()[^)]*\)", r"\g<1>1'bx)",
+                      "D of u_miss_queue.entry_waiters[0][0]")
+    Path(arguments.out).write_text(text)
+    print(f"make_inputs: {arguments.out} with D of u_miss_queue.entry_waiters[0][0] tied to 1'bx")
+
+
+# Switching activity in sign-off's format, written for another netlist
+def activity(arguments):
+    lines = [f'set "::so::activity({port})" {{{rate} {duty}}}'
+             for port, rate, duty in (("clk", "1e+09", "0.5"), ("rst_n", "0", "1"), ("in_valid", "2.5e+08", "0.3"))]
+    for cell in range(arguments.cells):
+        for pin in ("A", "Y"):
+            lines.append(f'set "::so::activity(u_core.u_datapath.cell{cell}.{pin})" {{2e+08 0.5}}')
+    lines.append(
+        "foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_activity "
+        "[get_ports *] sta::set_power_input_port_activity] {\n"
+        "    foreach object $objects {\n"
+        "        set name [string map {\\\\ {} / .} [get_full_name $object]]\n"
+        "        if {[info exists ::so::activity($name)]} { $setter $object {*}$::so::activity($name) }\n"
+        "    }\n"
+        "}")
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    print(f"make_inputs: {arguments.out} with {2 * arguments.cells} pins of another netlist")
+
+
+# IR script that sets each load's full power on top of the solver's own
+def ir_script(arguments):
+    source = "scripts/ir_drop.tcl"
+    text = substitute((ROOT / source).read_text(),
+                      r"(set extra_mw \[expr \{\$scale \* \$mw) - \[dict get \$load_mw\(streaming\) \$name\](\}\])",
+                      r"\1\2", f"streaming share in {source}")
+    Path(arguments.out).write_text(text)
+    print(f"make_inputs: {arguments.out} counts every cell's streaming power twice")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -157,7 +200,7 @@ def main():
     command.set_defaults(run=rtl)
 
     command = commands.add_parser("sources")
-    command.add_argument("edit", choices=["single_far", "unparsed", "no_vss"])
+    command.add_argument("edit", choices=["single_far", "unparsed", "no_vss", "off_strap"])
     command.add_argument("toml")
     command.add_argument("out")
     command.add_argument("--center", type=float, nargs=2, default=[121.5, 81.0], metavar=("X", "Y"))
@@ -179,6 +222,21 @@ def main():
     command.add_argument("netlist")
     command.add_argument("out")
     command.set_defaults(run=unknown_cell)
+
+    command = commands.add_parser("unknown_waiter")
+    command.add_argument("netlist")
+    command.add_argument("out")
+    command.set_defaults(run=unknown_waiter)
+
+    command = commands.add_parser("activity")
+    command.add_argument("out")
+    command.add_argument("--cells", type=int, default=200)
+    command.set_defaults(run=activity)
+
+    command = commands.add_parser("ir_script")
+    command.add_argument("edit", choices=["double_count"])
+    command.add_argument("out")
+    command.set_defaults(run=ir_script)
 
     arguments = parser.parse_args()
     arguments.run(arguments)

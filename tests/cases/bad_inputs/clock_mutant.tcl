@@ -1,4 +1,4 @@
-# Broken copy of a database with its clock tree: MUTANT_DB=DB MUTATION=NAME MUTANT_OUT=ODB openroad -no_init -exit tests/bad_inputs/clock_mutant.tcl
+# Broken copy of a database with its clock tree: MUTANT_DB=DB MUTATION=NAME MUTANT_OUT=ODB openroad -no_init -exit tests/cases/bad_inputs/clock_mutant.tcl
 
 foreach name {MUTANT_DB MUTATION MUTANT_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -96,12 +96,12 @@ congestion, the slow clock leaves and the long nets are.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `tpf` |
 | `tb/` | self-checking testbench and reference model (twelve runs) |
-| `sim/` | behavioural models of the three SRAM macros |
+| `sim/` | behavioural models of the three SRAM macros, with the cell faults that the `mbist` bench run plants |
 | `model/` | Murphi models of the protocol and of the lookup pipeline (`make model`) |
 | `constraints/` | SDC by mode: `func`, `shift`, `capture`, `mbist` |
 | `flow/` | ORFS configuration and the block's Tcl: scan swap and stitching, floorplan, macros, pins, power grid |
 | `scripts/` | the project's own checks and CI steps |
-| `tests/` | the four-state reset simulation, the scan shift simulation, and bad inputs for the check scripts |
+| `tests/cases/` | inputs written for the project's tests: the four-state reset simulation, the scan shift simulation, bad inputs for the check scripts, and the review cases that sign-off plants in copies (`faults/`) |
 | `signoff/` | sign-off configuration, the specification's locked limits, and the pending list |
 | `doc/` | specification (`plan.rst`, `interface.rst`), scan chains, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -125,7 +125,7 @@ and for the layout picture a Python with the `klayout` module (`$PYTHON_EXE scri
 | `make clock-check` | skew, insertion delay and clock-pin slew of each clock at three corners (final layout, or `CLOCK_DB`) |
 | `make slvt-check`, `make utilization-check`, `make ir-check` | SLVT share, utilization on the L, static IR at 1.25 times the BIST load |
 | `make reset-check`, `make reset-check-netlist` | the four-state reset simulation on the RTL and on the final netlist |
-| `make selftest-quick`, `make selftest` | the check scripts on bad inputs (`tests/bad_inputs/README.rst`) |
+| `make selftest-quick`, `make selftest` | the check scripts on bad inputs (`tests/cases/bad_inputs/README.rst`) |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
 In run 6 the flow from a clean checkout took about 65 minutes on six threads to the routed database (36 of them in
