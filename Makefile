@@ -189,6 +189,9 @@ signoff: $(STAMPS)/finish.done
 	done; \
 	exit $$status
 
+# Hand-off views of the final layout
+include scripts/handoff.mk
+
 # Protocol models
 model:
 	$(MAKE) -C model

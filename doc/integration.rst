@@ -104,28 +104,180 @@ The scan and mode pins are:
      - 0
      - functional periods, BIST selected
 
-The scan-chain and MBIST descriptions are handed over with the layout.
+The Scan chains document describes the chains, which are also handed over as files with the layout (see `Hand-off
+views`_). BIST is described below.
 
 Memory BIST
 -----------
 
-BIST tests the twelve SRAMs of a block through its TAP, in this order:
+BIST runs March C- on all twelve SRAMs of a block at once, and it is started and read through the block's TAP alone.
+The instruction register is 4 bits long and captures 0001. Every register shifts least significant bit first, from
+``tap_tdi`` towards ``tap_tdo``.
 
-1. Give a core reset with the walk and invalidation links idle.
-2. Through ``BIST_CONTROL``, set select, then set select and start.
-3. Wait at least 4,000 core cycles (4.8 us).
-4. Read ``BIST_STATUS``. A good block shows done 1, all twelve pass bits 1, and a cycle count within 4,000.
-5. Write 0 to ``BIST_CONTROL``.
-6. Give a core reset before functional use, since BIST leaves the SRAMs holding its patterns.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 10 56
 
-The walker and the link layer must stay idle from step 1 to step 6, because the block holds ``req_ready`` and
-``inv_ready`` low while BIST is selected and takes nothing from them.
+   * - Instruction
+     - Code
+     - Length
+     - Data register
+   * - ``IDCODE``
+     - 0001
+     - 32
+     - 0x07F10001, selected by Test-Logic-Reset
+   * - ``BIST_CONTROL``
+     - 1000
+     - 2
+     - bit 0 select, bit 1 start. Captures its current value, is written at Update-DR and is cleared by
+       Test-Logic-Reset.
+   * - ``BIST_STATUS``
+     - 1001
+     - 29
+     - read only, captured at Capture-DR, laid out below
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1
+     - captures 0
+
+.. list-table:: ``BIST_STATUS``
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Content
+   * - 0
+     - done
+   * - 4:1
+     - pass, tag SRAMs of ways 0 to 3 (``gen_way[w].u_tag_sram``)
+   * - 8:5
+     - pass, data SRAMs of ways 0 to 3 (``gen_way[w].u_data_sram``)
+   * - 12:9
+     - pass, stream regfiles 0 to 3 (``gen_regfile[r].u_regfile``)
+   * - 28:13
+     - core cycles from the start reaching the sequencer to done, saturating at 65,535
+
+While done is 0, the pass bits and the cycle count read 0.
+
+Sequence
+~~~~~~~~
+
+The steps below start from a TAP reset. The cycle counts are those of a tester that goes through Run-Test/Idle
+between scans, where an instruction scan takes 10 ``tap_tck`` cycles and a data scan of n bits takes n + 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 74 20
+
+   * - Step
+     - Action
+     - ``tap_tck`` cycles
+   * - 1
+     - Hold ``tap_trst_n`` low for at least 20 ns and release it with ``tap_tms`` high, or clock five cycles with
+       ``tap_tms`` high. The TAP is in Test-Logic-Reset with ``IDCODE`` selected and ``BIST_CONTROL`` at 00. Go to
+       Run-Test/Idle.
+     - 1
+   * - 2
+     - Give a core reset (``core_rst_n`` low for at least 48 ``core_clk`` cycles) with the walk and invalidation links
+       idle.
+     -
+   * - 3
+     - Shift 1000 into the instruction register, then 01 into ``BIST_CONTROL`` (select).
+     - 10 + 7
+   * - 4
+     - Shift 11 into ``BIST_CONTROL`` (select and start). The scan shifts out 01.
+     - 7
+   * - 5
+     - Wait at least 4,000 ``core_clk`` cycles (4.8 us, 241 cycles of a 20 ns ``tap_tck``).
+     - 241
+   * - 6
+     - Shift 1001 into the instruction register and read 29 bits of ``BIST_STATUS``. Read it again while done is 0.
+     - 10 + 34
+   * - 7
+     - Shift 1000 into the instruction register and 00 into ``BIST_CONTROL``, which gives the SRAMs and the ports back
+       to the core.
+     - 10 + 7
+   * - 8
+     - Give a core reset before functional use, since BIST leaves the SRAMs holding its patterns.
+     -
+
+From the TAP reset to the status read this takes 310 ``tap_tck`` cycles (6.2 us). The walker and the link layer must
+stay idle from step 2 to step 8, because the block holds ``req_ready`` and ``inv_ready`` low while BIST is selected
+and takes nothing from them. A good block reads done 1, all twelve pass bits 1 and 2,562 cycles, which is
+``BIST_STATUS`` 0x1405FFF.
+
+Cycles per macro group
+~~~~~~~~~~~~~~~~~~~~~~
+
+March C- makes ten operations per word (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0), one per core cycle. The eight 256-word
+SRAMs share one address sequence and the four regfiles run their own beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 12 26
+
+   * - Group
+     - Macros
+     - Words
+     - Operations
+   * - tag and data SRAMs
+     - 4 ``fakeram7_256x34``, 4 ``fakeram7_256x32``
+     - 256
+     - 2,560
+   * - stream regfiles
+     - 4 ``fakeregfile_128x64``
+     - 128
+     - 1,280, then they wait
+
+Done rises after the last compare of the longer sequence, so the count reads 2,562 core cycles (3.1 us at 830 MHz)
+against the specification's limit of 4,000.
+
+What a fail reports
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's collar compares every read with the expected background in the next cycle. A mismatch sets the collar's
+fail bit, which holds to the end of the run, and the run does not stop for it. A faulty SRAM therefore shows done 1
+and the same 2,562 cycles, with its own pass bit at 0. A fault in the tag SRAM of way 2, for example, reads pass bits
+0xFFB and ``BIST_STATUS`` 0x1405FF7. The status names the SRAM, not the address or the bit. A run that was cut short
+by clearing select, by a core reset or by a TAP reset leaves done at 0, and done still 0 after step 5 means that the
+block has failed.
+
+Run on the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. note::
+
+   **To be filled in from the release run.** This part holds the run on the final netlist of the release layout that
+   shows the sequence above working. None of it has been measured on that layout yet. For comparison, sign-off's
+   netlist simulation of the run 6 layout read 2,562 cycles from each of its four starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Figure
+     - Release netlist
+   * - layout (run and commit) and the netlist simulated
+     - to be filled in
+   * - starts simulated (three random, all ones) and the result of each
+     - to be filled in
+   * - cycle count read from ``BIST_STATUS`` at each start (expected 2,562)
+     - to be filled in
+   * - ``BIST_STATUS`` after a good run (expected 0x1405FFF, done and all pass bits 1)
+     - to be filled in
+   * - ``BIST_STATUS`` for each planted SRAM fault, one per macro (expected that macro's pass bit 0, done 1,
+       2,562 cycles)
+     - to be filled in
+   * - ``req_ready`` and ``inv_ready`` low for as long as BIST is selected
+     - to be filled in
+   * - ``tap_tck`` cycles from the TAP reset to the status read, and core cycles from the start to done
+     - to be filled in
 
 Port budgets
 ------------
 
-The block takes these input and output delays at its pins, measured from the rising edge of the port's clock. The chip
-must deliver its paths within them.
+The block takes these input and output delays at its pins, measured from the rising edge of the port's clock at the
+mean arrival of that clock at the block's registers. The chip must deliver its paths within them.
 
 .. list-table::
    :header-rows: 1
@@ -163,27 +315,182 @@ must deliver its paths within them.
 Hand-off views
 --------------
 
-The Makefile builds the views below from the signed-off layout. Figures that rest on the SRAM models are estimates,
-since the kit's SRAM Liberty is typical-only.
+``make handoff`` builds the views of one layout from its results folder (``RESULTS``, the flow's own by default) into
+``build/tpf/handoff``, and nothing of it is committed. ``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_FEEDS`` can name
+another database, GDS or file of bump feed points. Every view is built again on each run, and
+``scripts/handoff/check.py`` then fails the target if a view is missing, smaller than a whole one can be, unreadable
+or at odds with the netlist. The figures here are from the run 6 layout, where the target took 6.4 minutes with
+``-j2`` (two OpenROAD sessions of one thread each at a time) and 11 minutes without it, on a machine busy with other
+flow runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 22 50 28
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - routed layout
-   * - LEF
-     - abstract with the L outline, the signal pins on their edges and the supply pins
-   * - Liberty
-     - timing model of the block's ports at the sign-off corners
-   * - netlist
-     - final Verilog netlist with scan and BIST
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - constraints for each of the four modes
+     - Leaves out
+   * - ``tpf.gds``
+     - the flow's GDS, copied, with the cell layouts merged in by the flow (99 MB)
+     - the SRAM layouts. The kit has none, so the twelve SRAM instances refer to empty cells named after their macros,
+       which the memories' own layouts must replace
+   * - ``tpf.v``
+     - netlist from ``write_verilog`` of the final database, physical-only cells removed (60,922 instances, equal
+       to the flow's own)
+     - supplies, taps, decaps and fillers
+   * - ``tpf_pg.v``
+     - the same with ``VDD`` and ``VSS`` ports and supply pins (``-include_pwr_gnd``), and with every cell of the
+       layout (146,275 instances) for comparison with the GDS
+     -
+   * - ``tpf.lef``
+     - abstract with the L, the signal pins, the supply landings on M9 and the obstructions
+     - antenna data (the kit has no antenna rules), and any routing over the block
+   * - ``tpf.spef``
+     - parasitics of every signal net, one extraction for all corners
+     - supply nets
+   * - ``tpf_func.sdc``, ``tpf_shift.sdc``, ``tpf_capture.sdc``, ``tpf_mbist.sdc``
+     - each mode's constraints as the final layout resolves them
+     -
+   * - ``tpf_func_ss.lib``, ``tpf_func_ff.lib`` and the same for ``shift`` and ``capture``
+     - timing models of the block's ports at SS and FF. The func models serve the mbist mode too.
+     - derates, power
+   * - ``tpf_scan_chains.tsv``, ``tpf_scan_cells.tsv``
+     - the scan chains, as the Scan chains document describes
+     -
+   * - ``tpf_manifest.txt``
+     - size and SHA-256 of each view, written once every check has passed
+     -
+
+Abstract
+~~~~~~~~
+
+``write_abstract_lef`` gives the pins, and ``scripts/handoff/abstract.py`` rewrites the rest. A LEF macro's SIZE is a
+box (230.85 x 153.90 um), so the L is given by obstructions:
+
+- An OVERLAP obstruction holds the L as one polygon of six corners. This is LEF's own way to give a block a
+  rectilinear outline for placement.
+- Every routing layer from M1 to M9 is obstructed by the same polygon, so the L is closed to the chip's routing and
+  the notch is open on every layer.
+
+We did not obstruct the notch on every layer, the other way to express an L, because the notch is left free for the
+link layer's replay-buffer macros and their wiring. The kit's technology LEF leaves its OVERLAP layer commented out.
+OpenROAD then warns (ODB-0176, undefined layer OVERLAP) and drops that one shape, which is why it comes last, after
+the routing obstructions that OpenROAD keeps. A chip flow that checks placement against OVERLAP needs the layer in its
+technology LEF. OpenROAD's ``check_placement`` does not check blocks against each other at all, and with a macro placed
+inside the L it reported nothing. The notch must therefore be checked by the chip's own flow.
+
+The 477 signal pins are one rectangle each on M4 to M7 at the die edge where the Interface document places them. There
+are 158 on the west edge, 155 on the south edge, 107 on the south edge of the notch and 57 on the north edge of the
+west leg.
+
+``VDD`` and ``VSS`` are pins on M9 only, where the bumps land. Each landing is the part of an M9 strap of its net under
+a 16 um bump pad, 2 um wide and 16 um long. With the four bumps of each supply that sign-off fed on run 6, there are 9
+``VDD`` and 10 ``VSS`` landings. They are built from the bump feed points that sign-off feeds the grid at, the
+``[power]`` sources of the sign-off configuration (written by ``scripts/bumps.py``), which are copied once at the start
+of the target. The abstract fails if a feed point does not lie on one M9 strap of its net. The rest of M9 is
+obstructed.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF is extracted by OpenROAD's ``extract_parasitics`` with the platform's rules (``rcx_patterns.rules``) and the
+via resistances of its ``setRC.tcl``, as the flow's final report and sign-off extract. ASAP7's rules hold one corner,
+so one SPEF serves SS, TT and FF, with no minimum or maximum RC. Sign-off's three files are copies of one extraction
+made the same way. On run 6 the hand-off SPEF was equal, line for line after its date, to the flow's and to
+sign-off's.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's committed SDC is sourced, after ``set clock_tree_built 1``, in a session that holds the final database,
+its SPEF and the Liberty of SS, TT and FF. The clocks are propagated and OpenSTA's ``write_sdc`` writes the result. The
+port budgets come out resolved. Every ``set_input_delay`` and ``set_output_delay`` names with ``-reference_pin`` the
+clock pin of the register nearest the mean clock arrival at all three corners, the one that sign-off's helper picks. The
+files source nothing and stay right at every corner, but they need the netlist, since the reference registers are
+inside the block. Times are in ps and loads in fF, the kit's Liberty units. The mbist file equals the func file, as the
+two modes set the same case values, and the shift file is 8 MB because its exceptions between clocks list every
+register data pin. Each written file is read on ``tpf.v`` in a fresh OpenROAD session, and any warning or error from
+``read_sdc`` onwards fails the target. On run 6 there was none. The logs of every session are kept in
+``build/tpf/handoff_work/logs``.
+
+Timing models
+~~~~~~~~~~~~~
+
+OpenSTA's ``write_timing_model`` writes one model for each mode and corner, each in a session of its own with only that
+corner's Liberty and the SPEF. With SS and FF loaded together, the FF model took the SS clock-to-output (849 ps for
+``rsp_valid`` against 455 ps in a session of its own), which would hide hold failures at the top. The constraints are
+read without their ``set_driving_cell`` lines, because the model maker counts the clock port's driving cell into
+every arc. With the BUFx2 driver left in, every arc at SS moved by 89 to 97 ps (``rsp_valid`` 947 against 850 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Mode
+     - Arcs
+     - Differs from func by
+   * - func
+     - 534
+     -
+   * - shift
+     - 596
+     - setup and hold of every ``scan_in``, clock-to-output of every ``scan_out``, and the reset arcs of capture
+   * - capture
+     - 548
+     - combinational arcs from ``core_rst_n`` to the core's readies and valids and from ``ring_rst_n`` to
+       ``ring_out``, since the resets bypass their synchronizers in test mode
+   * - mbist
+     - 534
+     - nothing. The check holds its models equal to the func models, so they are not handed over.
+
+The kit's clock gates carry a condition on ``ENA`` and ``SE`` on their clock arc. With ``test_mode``, and so ``SE``,
+held high in shift, OpenSTA stopped the clock at the gates, and six ``scan_in`` and six ``scan_out`` ports of the
+shift model had no arc. As sign-off does, the sessions of every mode therefore read copies of the sequential Liberty
+without that condition (``scripts/handoff/clock_gate_liberty.py``).
+
+The model maker sets aside the SDC's derates, port delays, loads and source latencies, so the arcs carry no on-chip
+variation and the chip must apply its own derates (sign-off's are 5%, and 10% on the SRAMs). Setup and hold are one
+value for each port and clock edge, the worst over the port's registers, and clock-to-output is a table over the load
+only. The SRAM Liberty of the kit is typical-only, so the SRAM paths inside the SS and FF models are at typical, and
+figures that rest on them are estimates. The clock trees appear as clock-tree-path arcs (``core_clk`` 235 to 356 ps
+at SS and 155 to 239 ps at FF). Power is not modelled, and the area is the sum of the cells.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Check
+     - Fails when
+   * - files
+     - a view is missing or under its least size (1 MB for the GDS and the SPEF, 100 kB for the netlists, 10 kB for the
+       LEF, the SDC and the Liberty), or the folder holds anything else
+   * - netlists
+     - ``tpf.v`` lacks the twelve SRAMs, or ``tpf_pg.v`` lacks its ports, ``VDD`` and ``VSS``, an instance of
+       ``tpf.v`` or a supply connection
+   * - lef
+     - the OVERLAP polygon is not an L that fills the SIZE box, an obstruction of M1 to M9 is not that L, a pin differs
+       from the netlist's ports or lies off its edge, or a supply landing is off M9, outside the L, or without a feed
+       point (and a feed point without a landing)
+   * - gds
+     - the GDS has a top cell other than ``tpf``, its extent is not the LEF's box, a cell of the netlist is placed a
+       different number of times, or a cell other than the SRAMs is empty
+   * - spef
+     - the ports differ from the netlist's, or fewer than 99% of the nets are extracted
+   * - sdc
+     - a file sources a script or calls the arrival helper, a clock lacks its period or propagation, ``test_mode`` and
+       ``scan_enable`` lack the mode's case values, the port delays lack reference pins, or reading it on ``tpf.v``
+       printed a warning
+   * - liberty
+     - a model lacks its name, the netlist's ports, the clock-tree arcs or the arcs of the request, response, walk,
+       invalidation, ring and TAP ports (every ``scan_in`` and ``scan_out`` in shift), the FF clock-to-output is not
+       below the SS one, the mbist model differs from func, or a model does not read back into OpenSTA
+   * - scan
+     - the chain files do not name their script, list 16 chains, or add up to the netlist's sequential cells
+
+An emptied view, for example, stops it at the first check with ``FAIL files``.
 
 The area, power, IR drop and timing of the finished block follow from the run records and the sign-off report, and are
 not repeated here.

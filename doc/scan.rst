@@ -51,29 +51,88 @@ A bit shifted in at ``scan_in[i]`` before rising edge t is seen at ``scan_out[i]
 chain's length. It arrives inverted when L is odd. The flop at position p (0 at ``scan_in``) holds the bit inverted p
 times.
 
+Shift and capture
+-----------------
+
+A pattern is loaded by shifting, applied by one or more capture pulses, and unloaded by the shift that loads the next
+pattern. ``test_mode`` stays high throughout, which bypasses the reset synchronizers, so that the reset ports reach the
+registers directly, and opens every clock gate. With ``tap_tms`` high the TAP stays in Test-Logic-Reset while
+``tap_tck`` pulses, so its registers off the chains keep ``IDCODE`` and a cleared ``BIST_CONTROL``, and BIST stays
+deselected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Port
+     - Shift
+     - Capture
+     - Note
+   * - ``test_mode``
+     - 1
+     - 1
+     -
+   * - ``scan_enable``
+     - 1
+     - 0
+     - changed with the clocks stopped
+   * - ``core_rst_n``, ``ring_rst_n``
+     - 1
+     - 1, or a pulse
+     - changed with the clocks stopped
+   * - ``tap_trst_n``, ``tap_tms``
+     - 1, 1
+     - 1, 1
+     - TAP in Test-Logic-Reset
+   * - ``scan_in[15:0]``
+     - data
+     - held at 0
+     -
+   * - ``core_clk``, ``ring_clk``, ``tap_tck``
+     - one 10 ns waveform, rising at 0 ns
+     - pulses at the functional periods
+     -
+
+1. Shift. With ``scan_enable`` high, every rising edge moves each chain by one flop. A full load takes 773 edges, the
+   length of the longest chains. The tester may change ``scan_in`` from a rising edge until 3 ns after it, and strobe
+   ``scan_out`` from 7 ns after the edge until the next one, which are the 3 ns port budgets of the shift constraints.
+   A value captured in the flop at position p leaves ``scan_out`` after L - 1 - p edges, inverted when L - p is odd,
+   where L is the chain's length.
+2. Stop the clocks, lower ``scan_enable`` and wait one shift period (10 ns). Case analysis holds ``scan_enable`` in
+   each mode, so its own paths are not timed, and the resets follow the same rule.
+3. Capture by pulsing the clocks. The capture constraints time every path within a clock tree at the functional periods,
+   so a launch and a capture pulse may be one period apart (1.205 ns for ``core_clk``). Paths between the trees have no
+   hold check in capture mode, so only one tree may be pulsed in a capture cycle. ``scan_out`` reads 0 while
+   ``scan_enable`` is low.
+4. Stop the clocks, raise ``scan_enable``, wait 10 ns, and shift the next pattern in while this one comes out.
+
 Cells off the chains
 --------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 10 20
+   :widths: 34 16 8 42
 
    * - Cells
      - Kind
      - Count
-     - Reason
+     - Reason, and what they do in test
    * - first stage of each ``tpf_synchronizer`` (``*first_stage*``)
      - DFFHQNx1
      - 6
-     - metastable node
+     - A metastable node must not drive a chain. Shift does not load it, so a capture moves an unknown value into
+       the second stage, which is on a chain.
    * - ``u_core_reset``, ``u_ring_reset`` stages
      - DFFASRHQNx1
      - 4
-     - asynchronous reset
+     - asynchronous reset, which SDFHx1 lacks. In test mode the reset ports bypass them.
    * - ``u_tap.state``, ``u_tap.tdo``, ``u_tap.instruction``, ``u_tap.bist_control``
      - DFFASRHQNx1
      - 23
-     - cleared by ``tap_trst_n``
+     - cleared by ``tap_trst_n`` even with ``tap_tck`` stopped, as 1149.1 requires. ``tap_tms`` high holds them in
+       Test-Logic-Reset through shift and capture.
+
+The counts are those of run 6, 33 in all.
 
 No chain contains a synchronizer's first stage, so none can end on one.
 
@@ -124,6 +183,72 @@ For example, chain 7 of the routed design reads (columns aligned here)::
    7  772  flop    u_tap.instruction_shift\[0\]$_DFF_P_              SDFHx1_ASAP7_75t_R  tap_tck   0
    7  -    out     scan_out[7]                                       -                   -         1
 
+Hand-off description
+--------------------
+
+``make handoff`` writes the chains for the chip's test engineers as two tab-separated files beside the other
+hand-off views, each headed by a line that names the script that generated it. ``scripts/handoff/scan_description.py``
+traces them in the hand-off netlist itself, from each ``scan_in`` port through ``SI`` and ``QN``, lockup latches,
+buffers, inverters and the ``scan_out`` gate, takes each element's clock back through the tree and its clock gates,
+and then compares every element, clock and parity with the trace that ``scripts/scan_chains.tcl`` makes of the
+database. Instance names are the netlist's, without the Verilog escape.
+
+.. list-table:: ``tpf_scan_chains.tsv``, one row per chain
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Column
+     - Content
+   * - ``chain``, ``scan_in``, ``scan_out``
+     - chain number and its ports
+   * - ``length``
+     - flops on the chain
+   * - ``first_flop``, ``last_flop``
+     - the flop behind ``scan_in`` and the one before ``scan_out``
+   * - ``inversions``
+     - inverting stages from ``scan_in`` to ``scan_out``: every flop's ``QN`` and any inverter
+   * - ``scan_out_inverted``
+     - 1 when a bit leaves ``scan_out`` inverted
+   * - ``clocks``
+     - clock trees of the chain's flops, in shift order
+   * - ``lockups``
+     - each lockup latch with the position of the flop behind it and the trees it joins
+
+``tpf_scan_cells.tsv`` has one row per element in shift order, with the columns of ``scan_chains.tsv`` above except
+that ``parity`` is called ``inverted``, and a ``note`` that gives a lockup's trees and a cell's reason to be off the
+chains. The cells off the chains follow at the end.
+
+On run 6 no chain passes an inverter, so the inversions equal the lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 24 32
+
+   * - Chains
+     - Length
+     - ``scan_out`` inverted
+     - Clock trees
+     - Lockup latches
+   * - 0 to 6
+     - 773
+     - yes
+     - ``core_clk``
+     -
+   * - 7
+     - 773
+     - yes
+     - ``core_clk``, ``ring_clk``, ``tap_tck``
+     - ``scan_lockup_7_621`` before position 621 (``core_clk`` to ``ring_clk``), ``scan_lockup_7_736`` before
+       position 736 (``ring_clk`` to ``tap_tck``)
+   * - 8 to 15
+     - 772
+     - no
+     - ``core_clk``
+     -
+
+Chain 7 runs from ``u_miss_queue.gen_pool[39].echo[1]$_DFF_P_`` to ``u_tap.instruction_shift[0]$_DFF_P_``. The
+first and last flops of the other chains are in the file, and they change with every placement.
+
 Checks
 ------
 
@@ -134,8 +259,9 @@ change of clock tree and nowhere else, clocked like the launching flop, and that
 is on exactly one chain unless it is one of the cells listed above.
 
 ``make scan-shift`` simulates the netlist in Icarus with the kit's combinational models, the three macro models and
-the sequential models in ``tests/scan_shift/cells.v``. Those give their outputs 50 ps after the clock, so that flops
-behind clock gates and flops on the bare clock net sample before any scan input moves, in a clock tree of zero delay.
+the sequential models in ``tests/cases/scan_shift/cells.v``. Those give their outputs 50 ps after the clock, so that
+flops behind clock gates and flops on the bare clock net sample before any scan input moves, in a clock tree of zero
+delay.
 The testbench holds ``test_mode`` and ``scan_enable`` high and runs the three clocks together at 10 ns. Each chain
 gets two tests. In the first, random bits must leave ``scan_out`` after exactly the chain's length, with its parity,
 and nothing known may leave it a cycle earlier. In the second, a constant load with one flipped bit in the middle of

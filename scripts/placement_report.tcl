@@ -88,6 +88,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_design_area
 
 # Congestion estimate (RUDY), drawn over the layout
 if {[info exists ::env(REPORT_PICTURE)] && $::env(REPORT_PICTURE) ne ""} {

@@ -126,6 +126,8 @@ and for the layout picture a Python with the `klayout` module (`$PYTHON_EXE scri
 | `make slvt-check`, `make utilization-check`, `make ir-check` | SLVT share, utilization on the L, static IR at 1.25 times the BIST load |
 | `make reset-check`, `make reset-check-netlist` | the four-state reset simulation on the RTL and on the final netlist |
 | `make selftest-quick`, `make selftest` | the check scripts on bad inputs (`tests/cases/bad_inputs/README.rst`) |
+| `make placement-report` | long nets between the legs, placed setup at SS, the congestion estimate and the unit picture of the placed design |
+| `make handoff` | the hand-off views of the final layout into `build/tpf/handoff` (`doc/integration.rst`, Hand-off views); fails when a view is missing, empty or unreadable |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
 In run 6 the flow from a clean checkout took about 65 minutes on six threads to the routed database (36 of them in
