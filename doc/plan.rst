@@ -405,6 +405,94 @@ ring cycles), so the ring node's synchronizer sees it with room to spare and the
 held 4 ring cycles, which gives the ring registers several edges in reset. ``tap_trst_n`` is held 20 ns, one TCK period,
 and needs no clock.
 
+Clock tree
+----------
+
+``core_clk`` clocks 12,214 registers and the twelve SRAMs. 6,520 of the registers sit behind the 160 ICGx1 clock
+gates (80 pool places of 44 flops, 80 miss-queue entry gates of 33 or 42 flops), and 5,694 hang on the clock
+directly. The sinks' centroid lies at (97, 70) um, just south-east of the inner corner, and the clock pin enters the
+west edge at (0, 77) um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Design
+   * - Trunk
+     - A BUFx12 beside the pin drives the 115 um wire along the notch's south edge to the two roots.
+   * - Roots
+     - The tree builder stands the register tree's root and the gate tree's root at the middle of the sinks' box,
+       (116, 66 to 76) um. The farthest flops are then about equally far in either leg (199 um to the north-west
+       corner, 186 um to the south-east corner), which a root at the centroid would not give.
+   * - Register tree
+     - Six levels of BUFx12 (LVT) down to leaves of up to 30 flops within 50 um.
+   * - Gate tree
+     - Three levels down to the clock gates, with at most eight gates within 30 um on a leaf. Each gate drives one
+       buffer and four leaves of about 11 flops.
+   * - Wide leaves
+     - A leaf whose flops span more than 40 um is cut at its widest gap, and the part further from the leaf buffer
+       gets a copy of that buffer among its flops, on the same input net.
+   * - Balancing
+     - After the tree, every leaf is timed at the slow corner, and each subtree that is early against the latest
+       leaf gets an LVT delay buffer at its top.
+   * - SRAMs
+     - Taken off before the tree and hung on it afterwards, one buffer each, fed like the nearest register leaf.
+   * - Layers
+     - M4 to M7, estimated as M5 while the tree is built, with no non-default rule.
+
+The builder balances the gated branches against the free ones only on their averages. In the first routed layouts
+the pool places' flops were clocked 32 ps later than the free flops at the typical corner. Most of that came from the
+gate tree, whose leaves by default reach four gates up to 84 um apart, and whose wires to the pool gates in the
+crowded west leg gained 28 ps at the slow corner once routed, against 10 ps on the register tree. Shorter gate-tree
+leaves and the balancing step remove that offset, and right after the tree every sink of run 7 was within 20 to 28 ps
+of the others at each corner. The balancing works at the slow corner, and
+its delay buffers scale less than the tree between corners, so the fast corner keeps a few picoseconds more.
+
+A leaf's flops sometimes lie in channels on both sides of a cache macro or a regfile. Routing then takes the leaf net
+round the macro, and one such leaf of run 7 reached 158 ps of clock-pin slew at the typical corner against the limit
+of 60 ps. The copied leaf buffers keep each part of a wide leaf short.
+
+The SRAM clock pins are taken off before the tree is built, since the builder otherwise gives the macros a tree of
+their own, balanced apart from the registers that they exchange data with. Each SRAM then gets a buffer of the
+nearest register leaf's cell beside its pin edge, fed from that leaf's input net, and the balancing step treats it
+like any other leaf. The SRAMs are clocked within 5 ps of the registers' mean.
+
+Skew limit
+~~~~~~~~~~
+
+Skew between any two sinks is held to 60 ps at every corner. The limit comes from hold at the fast corner on the
+scan chains, where a flop's QN drives the next flop's SI with no logic between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Figure at the fast corner
+     - Value
+   * - Hold slack of a bare scan hop with ideal clocks, 8 ps uncertainty and 5% derate
+     - at least 21 ps
+   * - Clock latency of a flop
+     - about 220 ps
+   * - Part of it that two flops in different legs share (pin, trunk and root buffer)
+     - about 70 ps
+   * - Early and late derate on the 150 ps that they do not share
+     - about 15 ps
+   * - Skew at the fast corner for each picosecond at the slow corner
+     - about 0.7 ps
+   * - Delay of one RVT hold cell (HB1xp67)
+     - about 16 ps
+
+Two neighbours on one leaf share their whole clock path, so their hop keeps its 21 ps and needs no hold cell. A chain
+that crosses the L joins flops whose clock paths part at the roots, and the derates on the 150 ps that they do not
+share take 15 of the 21 ps, which leaves 6 ps for skew. At 60 ps at the slow corner the legs can differ by about
+42 ps at the fast corner, so such a hop needs about 36 ps of hold cells. That is three RVT hold cells, or four with
+the flow's 15 ps repair margin, and every further 23 ps of skew at the slow corner would cost each such hop another
+cell. The same 60 ps is 5% of the period at the slow corner, where it comes off setup together with the 36 ps
+uncertainty. The 16 chains cross the L on 18 hops. The two lockup latches need none of this budget, since each holds
+its data for half of the 10 ns shift cycle against about 200 ps between the ``core_clk`` tree and the ``ring_clk``
+and ``tap_tck`` trees at the slow corner.
+
 Test
 ----
 
@@ -499,6 +587,11 @@ Placement follows the data flow:
 - The TAP, ring node, registers and BIST sequencer sit under the north edge of the west leg, beside their pins. The BIST
   collars sit in the cache channels and beside the regfiles.
 - Nothing of ours lies in the notch: no cell, row, wire or strap.
+
+Left to itself, the global placer split the miss queue's pool between the upper west leg and the long leg. The flow
+therefore moves the miss queue into the east of the long leg after the stock global placement and places again from
+there (``flow/placement_guide.tcl``, trials in ``runs/placement_by_data_flow.rst``). The lookup path then fills the
+strip above the cache row and the lower west leg.
 
 Power grid and IR
 -----------------

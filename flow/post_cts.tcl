@@ -114,6 +114,96 @@ dict for {macro_name pins} $pins_of {
 }
 global_connect
 
+# Leaves across a macro
+# Some leaf clusters take flops in channels on both sides of a cache macro or a regfile, and routing then sends the
+# leaf net over or round the macro. In run 8 such a leaf of 30 flops in two cache channels, 39 um across, reached
+# 84 ps at a clock pin at the typical corner against sign-off's 60 ps. The flops that a straight wire from the leaf
+# buffer would reach only across a macro get a copy of the buffer of their own, placed among them and fed from the
+# same input net. Where all of a leaf's flops lie across the macro, the buffer itself moves to them.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::macro_boxes [$inst getBBox]
+  }
+}
+
+proc across_macro {x1 y1 x2 y2} {
+  foreach box $::macro_boxes {
+    if {min($x1, $x2) < [$box xMin] && max($x1, $x2) > [$box xMax]
+        && (($y1 > [$box yMin] && $y1 < [$box yMax]) || ($y2 > [$box yMin] && $y2 < [$box yMax]))} {
+      return 1
+    }
+    if {min($y1, $y2) < [$box yMin] && max($y1, $y2) > [$box yMax]
+        && (($x1 > [$box xMin] && $x1 < [$box xMax]) || ($x2 > [$box xMin] && $x2 < [$box xMax]))} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_at_mean {inst sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / [llength $sinks] - [$master getWidth] / 2}] \
+    [expr {$sum_y / [llength $sinks] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set leaf_copies 0
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set box [$inst getBBox]
+  set buffer_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set buffer_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set near {}
+  set far {}
+  set leaf 1
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|ICG)} [$master getName]] || ![$master isSequential]} {
+      set leaf 0
+      break
+    }
+    set sink_box [[$iterm getInst] getBBox]
+    set x [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}]
+    set y [expr {([$sink_box yMin] + [$sink_box yMax]) / 2}]
+    if {[across_macro $buffer_x $buffer_y $x $y]} {
+      lappend far [list $iterm $x $y]
+    } else {
+      lappend near [list $iterm $x $y]
+    }
+  }
+  if {!$leaf || [llength $far] == 0} continue
+  if {[llength $near] == 0} {
+    place_at_mean $inst $far
+    incr leaf_moves
+    continue
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] clock_leaf_copy_$leaf_copies]
+  set net [odb::dbNet_create $block clock_leaf_copy_net_$leaf_copies]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $net
+  foreach sink $far {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+  place_at_mean $copy $far
+  incr leaf_copies
+}
+global_connect
+puts "post_cts: $leaf_copies leaves split and $leaf_moves leaf buffers moved across a macro"
+
 # Wide leaves
 # The builder's clusters can take registers from channels on both sides of a cache macro. In run 7 a leaf of 30
 # registers over 66 um reached 58.8 ps at a clock pin at the typical corner straight after the tree, against
