@@ -92,6 +92,9 @@ cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 finish: $(STAMPS)/finish.done
 
+# Routed ECO of the final layout, into its own results folder
+include scripts/eco.mk
+
 # Clock tree and threshold voltage figures
 # Measured on the final layout, or on another database given as CLOCK_DB (4_cts.odb, for example). Its SPEF is
 # used when one lies beside it.
@@ -177,15 +180,19 @@ selftest: $(STAMPS)/cts.done
 	PLACED_DB=$(PLACED_DB) CTS_DB=$(RESULTS)/4_cts.odb scripts/selftest.sh
 
 # Sign-off
-# Rebuilds the layout to GDS, runs the sign-off command and then the project's own scripts. Every step runs, and
-# the target fails if any of them failed.
+# Rebuilds the layout to GDS and its routed ECO, runs the sign-off command on the ECO's results and then the
+# project's own scripts on the same layout. Every step runs, and the target fails if any of them failed.
+SIGNOFF_LAYOUT := SCAN_DB=$(ECO_RESULTS)/6_final.odb CLOCK_DB=$(ECO_RESULTS)/6_final.odb IR_DB=$(ECO_RESULTS)/6_final.odb \
+  IR_SPEF=$(ECO_RESULTS)/6_final.spef FINAL_DB=$(ECO_RESULTS)/6_final.odb FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
+  SLVT_NETLIST=$(ECO_RESULTS)/6_final.v
+
 .PHONY: signoff
-signoff: $(STAMPS)/finish.done
+signoff: $(STAMPS)/eco.done
 	@set -o pipefail; status=0; \
-	signoff run signoff/tpf.toml --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/tpf.toml -D results=$(ECO_RESULTS) --out $(BUILD)/signoff || status=1; \
 	for check in scan-shift clock-check slvt-check ir-check utilization-check reset-check reset-check-netlist; do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/6_final.odb || { status=1; echo "FAIL $$check"; }; \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_LAYOUT) || { status=1; echo "FAIL $$check"; }; \
 	done; \
 	exit $$status
 

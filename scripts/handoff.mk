@@ -1,9 +1,9 @@
-# Hand-off views of the final layout in RESULTS: make handoff, or make -j2 handoff for two sessions at a time
+# Hand-off views of the final layout, the routed ECO's: make handoff, or make -j2 handoff for two sessions at a time
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_DB ?= $(RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_DB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
 HANDOFF_FEEDS ?= signoff/tpf.toml
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_CORNERS := ss ff
@@ -27,8 +27,8 @@ handoff: $(HANDOFF)/tpf.gds $(HANDOFF)/tpf.lef $(HANDOFF)/tpf_scan_chains.tsv \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/read_back_$(mode).log)
 	$(KLAYOUT_PYTHON) scripts/handoff/check.py $(HANDOFF) $(HANDOFF_WORK) --feeds $(HANDOFF_WORK)/feeds.toml
 
-# Every view is built again on each run, since RESULTS may name another layout with older files.
-$(BUILD)/handoff.start: handoff-force
+# Every view is built again on each run, since HANDOFF_DB may name another layout with older files.
+$(BUILD)/handoff.start: handoff-force $(if $(filter $(ECO_RESULTS)/6_final.odb,$(HANDOFF_DB)),$(STAMPS)/eco.done)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@test -s $(HANDOFF_DB) || { echo "handoff: no database $(HANDOFF_DB)"; exit 1; }
 	@test -s $(HANDOFF_GDS) || { echo "handoff: no GDS $(HANDOFF_GDS)"; exit 1; }

@@ -1,0 +1,59 @@
+# Routed ECO on the final layout
+# The ECO repairs the final layout's last clock-pin slew, data slew and hold misses, and routes again only the
+# nets that it changes. It writes the variant eco beside the flow's own results, with its own database, netlist,
+# parasitics and GDS. Sign-off reads that variant with -D results=$(ECO_RESULTS).
+
+ECO_VARIANT := eco
+ECO_RESULTS := $(BUILD)/results/asap7/tpf/$(ECO_VARIANT)
+ECO_INPUTS := flow/eco.tcl scripts/eco.mk
+
+# Targets of the ECO
+# Sign-off judges a register clock pin at 60 ps at the typical corner and data pins at Liberty's 320 ps at the
+# slow one. The ECO aims 5 ps and 10% inside those, since the nets that it routes again are judged on placement
+# estimates until the final extraction.
+ECO_CLOCK_PIN_SLEW_PS ?= 55
+ECO_SLEW_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 0
+
+# Parasitics of the final layout
+# The final report's SPEF is the extraction that sign-off reads at every corner. Another file can be given for
+# each corner.
+ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+ECO_SPEF_TYPICAL ?= $(RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
+
+ECO_ENV := ECO_INPUT_DB=$(abspath $(RESULTS)/6_final.odb) ECO_INPUT_SDC=$(abspath $(RESULTS)/6_final.sdc) \
+  ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_TYPICAL=$(abspath $(ECO_SPEF_TYPICAL)) \
+  ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) ECO_CLOCK_PIN_SLEW_PS=$(ECO_CLOCK_PIN_SLEW_PS) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+.PHONY: eco
+$(STAMPS)/eco.hash: FORCE
+	$(call refresh_hash,$(ECO_INPUTS))
+
+# The detailed router can stop on a net that the ECO did not touch, with a pin that has no access point
+# (DRT-1231). The ECO then runs again in a fresh session, where that net is routed again too. A retry in the same
+# session kept the stopped route's markers, and every later iteration reported them unchanged. Pins known from an
+# earlier run can be given in the environment as ECO_ACCESS_PINS, which saves the stopped route.
+ECO_LOG := $(BUILD)/logs/asap7/tpf/$(ECO_VARIANT)/6_0_eco.log
+ECO_RUNS := 3
+
+# The final report and the GDS merge of the variant then run as they do for the flow's own results.
+$(STAMPS)/eco.done: $(STAMPS)/finish.done $(STAMPS)/eco.hash
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) clean_finish
+	@pins="$${ECO_ACCESS_PINS:-}"; for run in $$(seq $(ECO_RUNS)); do \
+	  if $(ECO_ENV) ECO_ACCESS_PINS="$$pins" $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco; then exit 0; fi; \
+	  cp $(ECO_LOG) $(basename $(ECO_LOG))_$$run.log; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOG)); \
+	  test -n "$$pin" || exit 1; \
+	  echo "eco: run $$run stopped on $$pin"; \
+	  pins="$$pins $$pin"; \
+	done; exit 1
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	touch $@
+
+eco: $(STAMPS)/eco.done
