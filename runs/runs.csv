@@ -9,3 +9,11 @@ cts global route 40 entries,grt,0.003,0.000,-0.006,0,-,-,cts_global_route.rst
 first routed layout (run 4),signoff,-3.135,-,-0.199,0,0,9638,first_signoff.rst
 repair margins and test-mode exceptions (run 5),signoff,0.026,-,0.004,0,0,9724,first_signoff.rst
 final routed layout (run 6),signoff,0.016,-,0.002,0,0,9728,first_signoff.rst
+placement trial: region over the long leg,place,-,-,-,-,-,-,placement_by_data_flow.rst
+placement trial: miss queue seeded,place,0.084,0.000,-,-,-,13126,placement_by_data_flow.rst
+placement trial: miss queue and lookup seeded,place,0.022,0.000,-,-,-,-,placement_by_data_flow.rst
+placement trial: miss queue held FIRM,place,-,-,-,-,-,-,placement_by_data_flow.rst
+placement trial: miss queue seeded with ports grouped,place,0.019,0.000,-,-,-,13126,placement_by_data_flow.rst
+placement trial: miss queue seeded at density penalty 1e-3,place,0.064,0.000,-,-,-,13134,placement_by_data_flow.rst
+run 7: placement by data flow and balanced clock tree,route,0.007,0.000,-,0,0,-,closure.rst
+run 8: wide clock leaves split,signoff,0.001,-,0.005,0,0,9969,closure.rst
