@@ -6,7 +6,7 @@ root=$PWD
 
 # Named checks limit the run to their cases. slvt-check and the netlist reset cases take their netlist from the
 # scan-check control.
-all_checks="scan-check scan-shift slvt-check reset-check utilization clock-check ir-check"
+all_checks="scan-check scan-shift slvt-check reset-check utilization clock-check ir-check handoff"
 quick=0
 checks=()
 for argument in "$@"; do
@@ -25,11 +25,13 @@ placed_db=$(realpath -m "${PLACED_DB:-build/tpf/results/asap7/tpf/base/3_place.o
 cts_db=$(realpath -m "${CTS_DB:-build/tpf/results/asap7/tpf/base/4_cts.odb}")
 sources=$(realpath -m "${IR_SOURCES:-signoff/tpf.toml}")
 activity=$(realpath -m "${IR_ACTIVITY:-build/tpf/signoff/activity/activity.tcl}")
+handoff=$(realpath -m "${HANDOFF_DIR:-build/tpf/handoff}")
+handoff_work=$(realpath -m "${HANDOFF_WORK_DIR:-build/tpf/handoff_work}")
 out=$(realpath -m "${SELFTEST_DIR:-build/selftest/run}")
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PYTHON=${PYTHON:-python3}
 # Only the self-test's own folders are emptied, since SELFTEST_DIR may name any folder.
-(cd "$out" 2>/dev/null && rm -rf logs inputs shift reset clock ir orfs no_simulator results.txt)
+(cd "$out" 2>/dev/null && rm -rf logs inputs shift reset clock ir orfs no_simulator handoff results.txt)
 mkdir -p "$out/logs" "$out/inputs"
 : > "$out/results.txt"
 
@@ -343,6 +345,71 @@ EOF
     run_case ir-check "one bump for each supply" "FAIL ir_bist" 3600 ir_check "$placed_db" "$inputs/single_far.toml" single_far
 }
 
+# Hand-off views
+# Each case gets a folder of links to the good views and work files, and its bad file replaces one link. The
+# manifest is left out because check.py writes it into the folder it passes, which through a link would be the good
+# hand-off.
+link_handoff() {
+  local folder=$1 file
+  mkdir -p "$folder/views" "$folder/work"
+  for file in "$handoff"/*; do
+    [ "$(basename "$file")" = tpf_manifest.txt ] || ln -s "$file" "$folder/views/"
+  done
+  for file in "$handoff_work"/read_back_*.log "$handoff_work"/tpf_mbist_*.lib; do
+    ln -s "$file" "$folder/work/"
+  done
+}
+
+handoff_lane() {
+  if ! full; then
+    [ ${#checks[@]} -eq 0 ] || record handoff "$handoff" "PROBLEM: the hand-off cases run only in the full run"
+    return
+  fi
+  if [ ! -d "$handoff" ] || [ ! -d "$handoff_work" ]; then
+    record handoff "$handoff" "PROBLEM: no hand-off views and work folder"
+    return
+  fi
+  local cases=$out/handoff python=${PYTHON_EXE:-python3} feeds=$handoff_work/feeds.toml
+  local lefs=("$FLOW_HOME"/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef "$FLOW_HOME"/platforms/asap7/lef/fake*.lef)
+
+  link_handoff "$cases/control"
+  run_case handoff "good views (control)" pass 300 \
+    "$python" scripts/handoff/check.py "$cases/control/views" "$cases/control/work" --feeds "$feeds"
+
+  link_handoff "$cases/empty_liberty"
+  rm "$cases/empty_liberty/views/tpf_func_ss.lib"
+  : > "$cases/empty_liberty/views/tpf_func_ss.lib"
+  run_case handoff "tpf_func_ss.lib emptied" "FAIL files: tpf_func_ss.lib is 0 bytes" 300 \
+    "$python" scripts/handoff/check.py "$cases/empty_liberty/views" "$cases/empty_liberty/work" --feeds "$feeds"
+
+  link_handoff "$cases/lef_pin"
+  prepare handoff "req_valid pin moved 1 um into the block" \
+    "$PYTHON" tests/cases/bad_inputs/make_inputs.py handoff lef_pin "$handoff/tpf.lef" "$cases/lef_pin/views/tpf.lef" &&
+    run_case handoff "req_valid pin moved 1 um into the block" "pin req_valid is not on the west edge" 300 \
+      "$python" scripts/handoff/check.py "$cases/lef_pin/views" "$cases/lef_pin/work" --feeds "$feeds"
+
+  link_handoff "$cases/mbist_value"
+  prepare handoff "one value of the ss mbist model changed" \
+    "$PYTHON" tests/cases/bad_inputs/make_inputs.py handoff liberty_value "$handoff_work/tpf_mbist_ss.lib" \
+    "$cases/mbist_value/work/tpf_mbist_ss.lib" &&
+    run_case handoff "one value of the ss mbist model changed" "the mbist model at ss differs from the func model" 300 \
+      "$python" scripts/handoff/check.py "$cases/mbist_value/views" "$cases/mbist_value/work" --feeds "$feeds"
+
+  # Scan description of the netlist, as the hand-off writes it
+  run_case handoff "good netlist, scan description (control)" pass 300 \
+    "$PYTHON" scripts/handoff/scan_description.py "$handoff/tpf.v" --lef "${lefs[@]}" \
+    --summary "$cases/control/scan_chains.tsv" --cells "$cases/control/scan_cells.tsv" \
+    --against "$handoff_work/scan/scan_chains.tsv"
+  mkdir -p "$cases/scan_si"
+  prepare handoff "SI of the first flop of chain 3 renamed" \
+    "$PYTHON" tests/cases/bad_inputs/make_inputs.py handoff scan_si "$handoff/tpf.v" "$cases/scan_si/tpf.v" \
+    --chains "$handoff/tpf_scan_chains.tsv" --chain 3 &&
+    run_case handoff "SI of the first flop of chain 3 renamed" "chain 3: dead end" 300 \
+      "$PYTHON" scripts/handoff/scan_description.py "$cases/scan_si/tpf.v" --lef "${lefs[@]}" \
+      --summary "$cases/scan_si/scan_chains.tsv" --cells "$cases/scan_si/scan_cells.tsv" \
+      --against "$handoff_work/scan/scan_chains.tsv"
+}
+
 # Run
 start=$SECONDS
 echo "self-test of the check scripts in $out ($([ "$quick" -eq 1 ] && echo quick || echo full))"
@@ -355,6 +422,7 @@ lane() {
 lane scan_lane scan-check scan-shift
 lane netlist_lane slvt-check reset-check utilization
 lane layout_lane clock-check ir-check
+lane handoff_lane handoff
 wait
 
 problems=$(grep -c PROBLEM "$out/results.txt")

@@ -184,6 +184,37 @@ def ir_script(arguments):
     print(f"make_inputs: {arguments.out} counts every cell's streaming power twice")
 
 
+# Hand-off views, each written as a file of its own, since the case folder holds links into the good hand-off
+def handoff(arguments):
+    source, out = Path(arguments.source), Path(arguments.out)
+    text = source.read_text()
+    if arguments.edit == "lef_pin":
+        def moved(match):
+            x0, y0, x1, y1 = (float(value) for value in match.group(2, 3, 4, 5))
+            return f"{match.group(1)}{x0 + 1:g} {y0:g} {x1 + 1:g} {y1:g} ;"
+        text = substitute(text, r"^(  PIN req_valid\n(?:(?!  END).*\n)*?\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;",
+                          moved, "the first RECT of pin req_valid")
+        label = "pin req_valid moved 1 um east"
+    elif arguments.edit == "liberty_value":
+        first = re.search(r'values\("([-\d.]+)', text)
+        if not first:
+            raise SystemExit(f"make_inputs: {source} has no values")
+        changed = f"{float(first.group(1)) + 1:.5f}"
+        text = text[:first.start(1)] + changed + text[first.end(1):]
+        label = f"first value {first.group(1)} changed to {changed}"
+    elif arguments.edit == "scan_si":
+        rows = [line.split("\t") for line in Path(arguments.chains).read_text().splitlines()[1:]]
+        flop = next((row[4] for row in rows[1:] if row[0] == str(arguments.chain)), None)
+        if flop is None:
+            raise SystemExit(f"make_inputs: {arguments.chains} has no chain {arguments.chain}")
+        text = substitute(text, rf"^(\s*\w+\s+\\?{re.escape(flop)}\s*\([^;]*?\.SI\()[^)]*\)", r"\1selftest_open_si)",
+                          f"SI of {flop}")
+        label = f"SI of {flop}, the first flop of chain {arguments.chain}, renamed"
+    out.unlink(missing_ok=True)
+    out.write_text(text)
+    print(f"make_inputs: {out} ({label})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -237,6 +268,14 @@ def main():
     command.add_argument("edit", choices=["double_count"])
     command.add_argument("out")
     command.set_defaults(run=ir_script)
+
+    command = commands.add_parser("handoff")
+    command.add_argument("edit", choices=["lef_pin", "liberty_value", "scan_si"])
+    command.add_argument("source")
+    command.add_argument("out")
+    command.add_argument("--chains", help="tpf_scan_chains.tsv of the hand-off, for scan_si")
+    command.add_argument("--chain", type=int, default=3)
+    command.set_defaults(run=handoff)
 
     arguments = parser.parse_args()
     arguments.run(arguments)
