@@ -186,10 +186,13 @@ SIGNOFF_LAYOUT := SCAN_DB=$(ECO_RESULTS)/6_final.odb CLOCK_DB=$(ECO_RESULTS)/6_f
   IR_SPEF=$(ECO_RESULTS)/6_final.spef FINAL_DB=$(ECO_RESULTS)/6_final.odb FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
   SLVT_NETLIST=$(ECO_RESULTS)/6_final.v
 
+# SIGNOFF_ARGS passes options such as --record to the sign-off command.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: $(STAMPS)/eco.done
 	@set -o pipefail; status=0; \
-	signoff run signoff/tpf.toml -D results=$(ECO_RESULTS) --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/tpf.toml -D results=$(ECO_RESULTS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	for check in scan-shift clock-check slvt-check ir-check utilization-check reset-check reset-check-netlist; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_LAYOUT) || { status=1; echo "FAIL $$check"; }; \
