@@ -180,19 +180,19 @@ selftest: $(STAMPS)/cts.done
 	PLACED_DB=$(PLACED_DB) CTS_DB=$(RESULTS)/4_cts.odb scripts/selftest.sh
 
 # Sign-off
-# Rebuilds the layout to GDS and its routed ECO, runs the sign-off command on the ECO's results and then the
-# project's own scripts on the same layout. Every step runs, and the target fails if any of them failed.
-SIGNOFF_LAYOUT := SCAN_DB=$(ECO_RESULTS)/6_final.odb CLOCK_DB=$(ECO_RESULTS)/6_final.odb IR_DB=$(ECO_RESULTS)/6_final.odb \
-  IR_SPEF=$(ECO_RESULTS)/6_final.spef FINAL_DB=$(ECO_RESULTS)/6_final.odb FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
-  SLVT_NETLIST=$(ECO_RESULTS)/6_final.v
+# Rebuilds the layout to GDS, runs the sign-off command and then the project's own scripts on the same layout.
+# Every step runs, and the target fails if any of them failed. The routed ECO is not part of it: on run 9 its
+# detailed route stopped three times on pins without access (runs/closure.rst), so the last slew misses are repaired
+# in the flow. make eco and sign-off with -D results=$(ECO_RESULTS) judge an ECO layout.
+SIGNOFF_LAYOUT := SCAN_DB=$(RESULTS)/6_final.odb
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-signoff: $(STAMPS)/eco.done
+signoff: $(STAMPS)/finish.done
 	@set -o pipefail; status=0; \
-	signoff run signoff/tpf.toml -D results=$(ECO_RESULTS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tpf.toml --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	for check in scan-shift clock-check slvt-check ir-check utilization-check reset-check reset-check-netlist; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_LAYOUT) || { status=1; echo "FAIL $$check"; }; \

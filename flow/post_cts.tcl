@@ -474,6 +474,15 @@ set_false_path -setup -from [get_ports scan_in*]
 # Those outputs move data in shift mode only, where sign-off times them at 10 ns, so only their hold stays here.
 set_false_path -setup -to [get_ports scan_out*]
 
+# Test mode net
+# Case analysis holds test_mode in the flow's own mode, so every repair after placement passes over its net to the
+# 160 clock gates' test enables. After the tree and routing those pins reached 531 ps of slew at FF in run 9,
+# against Liberty's 320 ps. The port is freed for one electrical repair here and held again before timing repair.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports test_mode]
+
 # Setup and hold repair at both corners
 # Most hold repair is on the scan paths, where a flop drives the next flop's SI directly. The platform bars the
 # HB delay cells with every other *xp* cell. The RVT ones are allowed here, which takes a quarter fewer hold cells
