@@ -118,10 +118,13 @@ check expects the named run to fail on it.
        ran the IR check near 1.7 times the required load. The 50 um checkerboard also leaves each rail only four or
        five bumps.
      - high
-     - No macro power is added. Sign-off holds the streaming workload to 2.4%, and the project's script checks the BIST
-       load at 1.25 times the required figures against 3%. The bump map is fixed in the plan.
-     - first floorplan's static IR, sign-off IR, BIST-load IR script. On the first routed layout sign-off's IR read
-       1.20% against 2.4%, and the BIST-load script 3.23% against 3%, which stays open.
+     - No macro power is added. Sign-off holds the streaming workload to 2.4%, and the project's script holds both
+       rails to 3% at 1.25 times the heavier of the streaming load (sign-off's activity) and the BIST load (the
+       required SRAM figures). The bump grid starts 15 um in from the corner, which puts six whole pads of each rail
+       over the L, and the core M5 straps stand 2.7 um apart.
+     - first floorplan's static IR, sign-off IR, the own IR script, which fails when the solver's current differs
+       from its load by over 1%. Its 3.21% on run 6 counted every cell's power twice. On the release layout (run 9)
+       it read 1.31% on VDD and 1.41% on VSS against 3%, and sign-off 1.05% and 0.88% against 2.4%.
    * - L1
      - Counted handshake to handshake, a hit took 5 cycles, with no margin to the limit.
      - low

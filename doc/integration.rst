@@ -48,19 +48,19 @@ alone does to the other two.
 Register ring
 -------------
 
-The twelve blocks sit on the chip's register ring, and a node is addressed by its position: the hop count in a packet's
-header is the number of nodes that pass it on before the one that serves it, so the first node after the ring master is
+The twelve blocks sit on the chip's register ring, and a node is addressed by its position. The hop count in a packet's
+header is the number of nodes that pass it on before the one that serves it, and the first node after the ring master is
 hop 0. Each node delays the ring by 8 ring cycles, so with only the twelve blocks on the ring a packet's header comes
 back to the master 96 ring cycles after it leaves, with the status byte 6 cycles behind it. The master sends one packet
-at a time and waits for its status byte before the next header, which also keeps packets to one node as far apart as
-the node needs. All blocks answer ``ID`` with 0x54460100, so the chip tells the instances apart by position alone.
+at a time and waits for its status byte before the next header, which also keeps packets to one node as far apart as the
+node needs. All blocks answer ``ID`` with 0x54460100, so the chip tells the instances apart by position alone.
 
 Test access
 -----------
 
-Each block's TAP is reached from the chip's test chain and shifts least significant bit first. ``tap_tdo`` is launched
-on the rising edge of ``tap_tck`` inside the block, and the chip's test chain must provide the 1149.1 falling-edge stage
-at the chip's TDO pin. All twelve blocks answer ``IDCODE`` with 0x07F10001.
+Each block's TAP is reached from the chip's test chain. ``tap_tdo`` is launched on the rising edge of ``tap_tck`` inside
+the block, and the chip's test chain must provide the 1149.1 falling-edge stage at the chip's TDO pin. All twelve blocks
+answer ``IDCODE`` with 0x07F10001.
 
 The scan and mode pins are:
 
@@ -105,7 +105,7 @@ The scan and mode pins are:
      - functional periods, BIST selected
 
 The Scan chains document describes the chains, which are also handed over as files with the layout (see `Hand-off
-views`_). BIST is described below.
+views`_).
 
 Memory BIST
 -----------
@@ -245,33 +245,79 @@ block has failed.
 Run on the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. note::
-
-   **To be filled in from the release run.** This part holds the run on the final netlist of the release layout that
-   shows the sequence above working. None of it has been measured on that layout yet. For comparison, sign-off's
-   netlist simulation of the run 6 layout read 2,562 cycles from each of its four starts.
+Sign-off's gate simulation runs the bench's ``mbist`` test on the routed netlist of the release layout, run 9
+(commit ce18aa5). Sign-off writes that netlist from ``6_final.odb`` without the physical-only cells, and on run 9 it is
+the same file as the flow's ``6_final.v``. The test selects and starts BIST through the TAP with ``core_clk`` at
+1.205 ns and ``tap_tck`` at 20 ns, reads ``BIST_STATUS`` until done is 1, and starts it again. It then plants one SRAM
+fault at a time, twelve in all and one per macro, and runs BIST once for each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 36
+   :widths: 40 60
 
    * - Figure
-     - Release netlist
-   * - layout (run and commit) and the netlist simulated
-     - to be filled in
-   * - starts simulated (three random, all ones) and the result of each
-     - to be filled in
-   * - cycle count read from ``BIST_STATUS`` at each start (expected 2,562)
-     - to be filled in
-   * - ``BIST_STATUS`` after a good run (expected 0x1405FFF, done and all pass bits 1)
-     - to be filled in
-   * - ``BIST_STATUS`` for each planted SRAM fault, one per macro (expected that macro's pass bit 0, done 1,
-       2,562 cycles)
-     - to be filled in
-   * - ``req_ready`` and ``inv_ready`` low for as long as BIST is selected
-     - to be filled in
-   * - ``tap_tck`` cycles from the TAP reset to the status read, and core cycles from the start to done
-     - to be filled in
+     - Run 9 netlist
+   * - starts simulated
+     - three random (seeds 1, 2 and 3) and all ones, each ending in ``BENCH PASS``
+   * - cycle count read from ``BIST_STATUS``
+     - 2,562 at every start
+   * - ``BIST_STATUS`` after a good run
+     - not printed. The bench fails the run unless done and all twelve pass bits are 1 and a second run reads the same
+       count, which with 2,562 cycles is 0x1405FFF.
+   * - ``BIST_STATUS`` for each planted fault
+     - done 1, 2,562 cycles and only that macro's pass bit at 0, the same at every start (below)
+   * - ``req_ready`` and ``inv_ready`` while BIST is selected
+     - not printed. The bench samples both after the select and at every status read while BIST runs, and fails
+       the run if either is high.
+   * - core cycles from the start to done
+     - 2,562, the count field
+   * - ``tap_tck`` cycles from the TAP reset to the status read
+     - not printed. The log counts the whole test only (72,389 ``core_clk`` cycles and 4,359 ``tap_tck`` cycles,
+       with traffic before and after BIST).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Planted fault (macro:kind:address:bit, and for a coupling fault the aggressor's address:bit)
+     - ``BIST_STATUS``
+     - Pass bits
+   * - ``tag0:stuck0:0:0``
+     - 0x1405FFD
+     - 0xFFE
+   * - ``tag1:stuck1:255:33``
+     - 0x1405FFB
+     - 0xFFD
+   * - ``tag2:coupling:17:5:200:5``
+     - 0x1405FF7
+     - 0xFFB
+   * - ``tag3:coupling:128:20:3:7``
+     - 0x1405FEF
+     - 0xFF7
+   * - ``data0:coupling:255:31:0:0``
+     - 0x1405FDF
+     - 0xFEF
+   * - ``data1:coupling:64:16:65:16``
+     - 0x1405FBF
+     - 0xFDF
+   * - ``data2:stuck0:99:31``
+     - 0x1405F7F
+     - 0xFBF
+   * - ``data3:stuck1:1:0``
+     - 0x1405EFF
+     - 0xF7F
+   * - ``regfile0:stuck1:127:63``
+     - 0x1405DFF
+     - 0xEFF
+   * - ``regfile1:coupling:0:0:127:63``
+     - 0x1405BFF
+     - 0xDFF
+   * - ``regfile2:coupling:100:40:20:41``
+     - 0x14057FF
+     - 0xBFF
+   * - ``regfile3:stuck0:64:32``
+     - 0x1404FFF
+     - 0x7FF
 
 Port budgets
 ------------
@@ -318,10 +364,10 @@ Hand-off views
 ``make handoff`` builds the views of one layout from its results folder (``RESULTS``, the flow's own by default) into
 ``build/tpf/handoff``, and nothing of it is committed. ``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_FEEDS`` can name
 another database, GDS or file of bump feed points. Every view is built again on each run, and
-``scripts/handoff/check.py`` then fails the target if a view is missing, smaller than a whole one can be, unreadable
-or at odds with the netlist. The figures here are from the run 6 layout, where the target took 6.4 minutes with
-``-j2`` (two OpenROAD sessions of one thread each at a time) and 11 minutes without it, on a machine busy with other
-flow runs.
+``scripts/handoff/check.py`` then fails the target if a view is missing, smaller than a whole one can be, unreadable or
+at odds with the netlist. The figures in this section are from run 9 (commit ce18aa5), the release layout, where the
+target took 7.7 minutes with ``-j2`` (two OpenROAD sessions of one thread each at a time) on a machine that was running
+the release sign-off beside it. Without ``-j2`` it took 11 minutes on run 6.
 
 .. list-table::
    :header-rows: 1
@@ -331,16 +377,16 @@ flow runs.
      - Contents
      - Leaves out
    * - ``tpf.gds``
-     - the flow's GDS, copied, with the cell layouts merged in by the flow (99 MB)
+     - the flow's GDS, copied, with the cell layouts merged in by the flow (107 MB)
      - the SRAM layouts. The kit has none, so the twelve SRAM instances refer to empty cells named after their macros,
        which the memories' own layouts must replace
    * - ``tpf.v``
-     - netlist from ``write_verilog`` of the final database, physical-only cells removed (60,922 instances, equal
-       to the flow's own)
+     - netlist from ``write_verilog`` of the final database, physical-only cells removed (62,693 instances). It is
+       the same file as the flow's own ``6_final.v``.
      - supplies, taps, decaps and fillers
    * - ``tpf_pg.v``
      - the same with ``VDD`` and ``VSS`` ports and supply pins (``-include_pwr_gnd``), and with every cell of the
-       layout (146,275 instances) for comparison with the GDS
+       layout (147,422 instances) for comparison with the GDS
      -
    * - ``tpf.lef``
      - abstract with the L, the signal pins, the supply landings on M9 and the obstructions
@@ -384,11 +430,12 @@ are 158 on the west edge, 155 on the south edge, 107 on the south edge of the no
 west leg.
 
 ``VDD`` and ``VSS`` are pins on M9 only, where the bumps land. Each landing is the part of an M9 strap of its net under
-a 16 um bump pad, 2 um wide and 16 um long. With the four bumps of each supply that sign-off fed on run 6, there are 9
-``VDD`` and 10 ``VSS`` landings. They are built from the bump feed points that sign-off feeds the grid at, the
-``[power]`` sources of the sign-off configuration (written by ``scripts/bumps.py``), which are copied once at the start
-of the target. The abstract fails if a feed point does not lie on one M9 strap of its net. The rest of M9 is
-obstructed.
+a 16 um bump pad, 2 um wide and up to 16 um long. Sign-off feeds six bumps of each supply on a 50 um grid whose first
+site is 15 um in from the lower-left corner, which gives 14 ``VDD`` and 14 ``VSS`` landings. Two ``VDD`` landings, under
+the bump at (165, 65) um, are 15.08 um long because their straps end at 72.08 um. The landings are built from the bump
+feed points that sign-off feeds the grid at, the ``[power]`` sources of the sign-off configuration (written by
+``scripts/bumps.py``), which are copied once at the start of the target. The abstract fails if a feed point does not lie
+on one M9 strap of its net. The rest of M9 is obstructed.
 
 Parasitics
 ~~~~~~~~~~
@@ -396,7 +443,7 @@ Parasitics
 The SPEF is extracted by OpenROAD's ``extract_parasitics`` with the platform's rules (``rcx_patterns.rules``) and the
 via resistances of its ``setRC.tcl``, as the flow's final report and sign-off extract. ASAP7's rules hold one corner,
 so one SPEF serves SS, TT and FF, with no minimum or maximum RC. Sign-off's three files are copies of one extraction
-made the same way. On run 6 the hand-off SPEF was equal, line for line after its date, to the flow's and to
+made the same way. On run 9 the hand-off SPEF was equal, line for line after its date, to the flow's and to
 sign-off's.
 
 Constraints
@@ -410,7 +457,7 @@ files source nothing and stay right at every corner, but they need the netlist, 
 inside the block. Times are in ps and loads in fF, the kit's Liberty units. The mbist file equals the func file, as the
 two modes set the same case values, and the shift file is 8 MB because its exceptions between clocks list every
 register data pin. Each written file is read on ``tpf.v`` in a fresh OpenROAD session, and any warning or error from
-``read_sdc`` onwards fails the target. On run 6 there was none. The logs of every session are kept in
+``read_sdc`` onwards fails the target. On run 9 there was none. The logs of every session are kept in
 ``build/tpf/handoff_work/logs``.
 
 Timing models
@@ -452,8 +499,8 @@ The model maker sets aside the SDC's derates, port delays, loads and source late
 variation and the chip must apply its own derates (sign-off's are 5%, and 10% on the SRAMs). Setup and hold are one
 value for each port and clock edge, the worst over the port's registers, and clock-to-output is a table over the load
 only. The SRAM Liberty of the kit is typical-only, so the SRAM paths inside the SS and FF models are at typical, and
-figures that rest on them are estimates. The clock trees appear as clock-tree-path arcs (``core_clk`` 235 to 356 ps
-at SS and 155 to 239 ps at FF). Power is not modelled, and the area is the sum of the cells.
+figures that rest on them are estimates. The clock trees appear as clock-tree-path arcs (``core_clk`` 358 to 450 ps at
+SS and 207 to 270 ps at FF on run 9). Power is not modelled, and the area is the sum of the cells.
 
 Checks
 ~~~~~~

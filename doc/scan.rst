@@ -18,10 +18,10 @@ the chains differ by one flop at most. The ring and TCK flops (about 150, under 
 the bisection as one weighted point at their centroid. All of them therefore land in one chain, which we call the
 mixed chain.
 
-Inside a region the flops are taken in a serpentine over bands 2.2 um high, from south to north, so every chain ends
-on its region's north side, nearest the scan pins. With about 1.9 um2 of the L outside the macros per flop, a band of height h gives hops
-of about 1.9/h along the band and h/3 across it, which is least near 2.4 um. The placed design came out at 1.5 um a
-hop and 18.8 mm of chain wire in all.
+Inside a region the flops are taken in a serpentine over bands 2.2 um high, from south to north, and every chain ends on
+its region's north side, nearest the scan pins. With about 1.9 um2 of the L outside the macros per flop, a band of
+height h gives hops of about 1.9/h along the band and h/3 across it, which is least near 2.4 um. The placed design came
+out at 1.5 um a hop and 18.8 mm of chain wire in all.
 
 The mixed chain takes its core flops first, then the ring flops, then the TCK flops, each in its own serpentine.
 
@@ -31,9 +31,8 @@ Lockup latches
 A chain changes clock tree only in the mixed chain, once from ``core_clk`` to ``ring_clk`` and once from ``ring_clk``
 to ``tap_tck``. Each change has a DLLx1 lockup latch, and there are no others. The latch is clocked from the launching
 flop's own clock pin (a gated branch where the flop sits behind a clock gate) and is transparent while that clock is
-low. The capturing flop then sees the launching flop's data from the falling edge onwards, which gives the shift path
-half a cycle of hold margin against skew between the trees. Because the three clocks share one waveform, a latch adds
-no shift cycle.
+low. It gives the shift path half a cycle of hold margin against skew between the trees, and because the three clocks
+share one waveform it adds no shift cycle.
 
 Lockups are named ``scan_lockup_<chain>_<position>``, where the position is that of the first flop behind it. Repair
 once grew the lockup on the long wire from the ring node to the TAP into a DLLx2, so the flow bars the larger DLL
@@ -54,10 +53,9 @@ times.
 Shift and capture
 -----------------
 
-A pattern is loaded by shifting, applied by one or more capture pulses, and unloaded by the shift that loads the next
-pattern. ``test_mode`` stays high throughout, which bypasses the reset synchronizers, so that the reset ports reach the
-registers directly, and opens every clock gate. With ``tap_tms`` high the TAP stays in Test-Logic-Reset while
-``tap_tck`` pulses, so its registers off the chains keep ``IDCODE`` and a cleared ``BIST_CONTROL``, and BIST stays
+``test_mode`` stays high through shift and capture. It bypasses the reset synchronizers, so that the reset ports reach
+the registers directly, and it opens the clock gates. With ``tap_tms`` high the TAP stays in Test-Logic-Reset while
+``tap_tck`` pulses. Its registers off the chains then keep ``IDCODE`` and a cleared ``BIST_CONTROL``, and BIST stays
 deselected.
 
 .. list-table::
@@ -93,11 +91,10 @@ deselected.
      - pulses at the functional periods
      -
 
-1. Shift. With ``scan_enable`` high, every rising edge moves each chain by one flop. A full load takes 773 edges, the
-   length of the longest chains. The tester may change ``scan_in`` from a rising edge until 3 ns after it, and strobe
-   ``scan_out`` from 7 ns after the edge until the next one, which are the 3 ns port budgets of the shift constraints.
-   A value captured in the flop at position p leaves ``scan_out`` after L - 1 - p edges, inverted when L - p is odd,
-   where L is the chain's length.
+1. Shift. A full load takes 773 edges, the length of the longest chains. The tester may change ``scan_in`` from a rising
+   edge until 3 ns after it, and strobe ``scan_out`` from 7 ns after the edge until the next one, which are the 3 ns
+   port budgets of the shift constraints. A value captured in the flop at position p leaves ``scan_out`` after L - 1 - p
+   edges, inverted when L - p is odd, where L is the chain's length.
 2. Stop the clocks, lower ``scan_enable`` and wait one shift period (10 ns). Case analysis holds ``scan_enable`` in
    each mode, so its own paths are not timed, and the resets follow the same rule.
 3. Capture by pulsing the clocks. The capture constraints time every path within a clock tree at the functional periods,
@@ -132,7 +129,7 @@ Cells off the chains
      - cleared by ``tap_trst_n`` even with ``tap_tck`` stopped, as 1149.1 requires. ``tap_tms`` high holds them in
        Test-Logic-Reset through shift and capture.
 
-The counts are those of run 6, 33 in all.
+The counts are those of run 9 (commit ce18aa5), 33 in all.
 
 No chain contains a synchronizer's first stage, so none can end on one.
 
@@ -167,20 +164,20 @@ The cells off the chains follow at the end.
      - inversions from ``scan_in`` to the element's input, modulo 2. For ``out`` this is the inversion of the whole
        chain.
 
-For example, chain 7 of the routed design reads (columns aligned here)::
+For example, chain 7 of the routed design of run 9 reads (columns aligned here)::
 
    7  -    in      scan_in[7]                                        -                   -         0
-   7  0    flop    u_miss_queue.gen_pool\[39\].echo\[1\]$_DFF_P_      SDFHx1_ASAP7_75t_R  core_clk  0
+   7  0    flop    u_stream_detector.candidate_page\[12\]$_DFF_P_    SDFHx1_ASAP7_75t_R  core_clk  0
    ...
-   7  620  flop    u_csr.event_count\[221\]$_SDFFE_PP0P_             SDFHx1_ASAP7_75t_R  core_clk  0
+   7  620  flop    u_csr.event_count\[126\]$_SDFFE_PP0P_             SDFHx1_ASAP7_75t_R  core_clk  0
    7  -    lockup  scan_lockup_7_621                                 DLLx1_ASAP7_75t_R   core_clk  1
-   7  621  flop    u_ring_node.csr_write_data\[10\]$_DFFE_PP_        SDFHx1_ASAP7_75t_R  ring_clk  1
+   7  621  flop    u_ring_node.csr_write_data\[6\]$_DFFE_PP_         SDFHx1_ASAP7_75t_R  ring_clk  1
    ...
-   7  735  flop    u_ring_node.line\[56\]$_SDFF_PN0_                 SDFHx1_ASAP7_75t_R  ring_clk  1
+   7  735  flop    u_ring_node.line\[63\]$_SDFF_PP0_                 SDFHx1_ASAP7_75t_R  ring_clk  1
    7  -    lockup  scan_lockup_7_736                                 DLLx1_ASAP7_75t_R   ring_clk  0
-   7  736  flop    u_tap.data_shift\[8\]$_DFFE_PP_                   SDFHx1_ASAP7_75t_R  tap_tck   0
+   7  736  flop    u_tap.data_shift\[6\]$_DFFE_PP_                   SDFHx1_ASAP7_75t_R  tap_tck   0
    ...
-   7  772  flop    u_tap.instruction_shift\[0\]$_DFF_P_              SDFHx1_ASAP7_75t_R  tap_tck   0
+   7  772  flop    u_tap.instruction_shift\[3\]$_SDFFE_PP0P_         SDFHx1_ASAP7_75t_R  tap_tck   0
    7  -    out     scan_out[7]                                       -                   -         1
 
 Hand-off description
@@ -218,7 +215,7 @@ database. Instance names are the netlist's, without the Verilog escape.
 that ``parity`` is called ``inverted``, and a ``note`` that gives a lockup's trees and a cell's reason to be off the
 chains. The cells off the chains follow at the end.
 
-On run 6 no chain passes an inverter, so the inversions equal the lengths.
+On run 9 (commit ce18aa5) no chain passes an inverter, and the inversions equal the lengths.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +243,8 @@ On run 6 no chain passes an inverter, so the inversions equal the lengths.
      - ``core_clk``
      -
 
-Chain 7 runs from ``u_miss_queue.gen_pool[39].echo[1]$_DFF_P_`` to ``u_tap.instruction_shift[0]$_DFF_P_``. The
-first and last flops of the other chains are in the file, and they change with every placement.
+Chain 7 runs from ``u_stream_detector.candidate_page[12]$_DFF_P_`` to ``u_tap.instruction_shift[3]$_SDFFE_PP0P_``.
+The first and last flops of the other chains are in the file, and they change with every placement.
 
 Checks
 ------
@@ -267,7 +264,8 @@ gets two tests. In the first, random bits must leave ``scan_out`` after exactly 
 and nothing known may leave it a cycle earlier. In the second, a constant load with one flipped bit in the middle of
 the chain must come out constant except for that bit, in its own cycle.
 
-Results on the routed design of commit 7e977f6 (``SCAN_DB`` set to its ``6_final.odb``):
+The table gives the results on the routed design of run 9 (commit ce18aa5, ``SCAN_DB`` set to its ``6_final.odb``),
+from the ``make signoff`` of the release.
 
 .. list-table::
    :header-rows: 1

@@ -95,4 +95,4 @@ them like any long net.
 Run 7's unit picture is ``runs/tpf_placed.png`` and its congestion estimate ``runs/tpf_congestion.png`` (RUDY, drawn
 by ``make placement-report``). The estimate's hot spots are the miss queue's compare logic in the long leg and the
 stream logic between the regfiles, as in run 6, and global route of the same layout had no overflow. The release run
-places from the same inputs, so it has this placement too.
+(run 9) placed from the same inputs and gave the same figures and picture.

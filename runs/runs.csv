@@ -17,3 +17,5 @@ placement trial: miss queue seeded with ports grouped,place,0.019,0.000,-,-,-,13
 placement trial: miss queue seeded at density penalty 1e-3,place,0.064,0.000,-,-,-,13134,placement_by_data_flow.rst
 run 7: placement by data flow and balanced clock tree,route,0.007,0.000,-,0,0,-,closure.rst
 run 8: wide clock leaves split,signoff,0.001,-,0.005,0,0,9969,closure.rst
+run 9a: leaf copies across macros (routed ECO failed DRT-1231),route,0.012,0.000,0.008,0,0,-,closure.rst
+run 9 (release 1.0),signoff,-0.012,-0.017,0.008,0,2,9979,release_1_0.rst

@@ -7,88 +7,118 @@ a 256-stream detector. Invalidations advance an epoch and scan the cache. A Marc
 SRAMs, reached through a 1149.1 TAP, and a register-ring node gives access to its registers. It is built flat in ASAP7
 at 830 MHz (1.205 ns) in an L-shaped outline.
 
-![Routed tpf](runs/tpf_routed.png)
+<img src="runs/tpf_routed.png" alt="Routed tpf" width="480">
 
-Routed design of commit 7e977f6, run 6 in `runs/first_signoff.rst`, 230.85 x 153.9 um, drawn from its GDS by
-`scripts/gds_picture.py` with signal layers M2 to M7 only (M8 and M9 carry the power mesh and are left out). The
-eight cache macros stand along the south edge of the west part of the long leg as four tag and data slices, and the
-four stream regfiles in two mirrored pairs in the west leg. The notch at the northeast is empty. The placement by
-unit is in `runs/tpf_placed.png` (`scripts/layout_picture.py`).
-
-## RTL freeze
-
-The RTL is frozen at commit dee1f2f: `rtl/`, `sim/` and `design.json` have not changed since. A later RTL change
-needs a reason from a report, a review or a failing test.
-
-The outline is the one that 52% utilization gives with the first synthesis at 40 miss-queue entries (cells
-8,870 um2 and macros 4,028 um2 over 0.52):
-
-| outline | value |
-|---|---|
-| bounding box | 230.85 x 153.90 um (35,528 um2) |
-| notch | 138.51 x 76.95 um at the northeast corner (30% of the box) |
-| west leg | 92.34 um wide, full height |
-| long (south) leg | full width, 76.95 um high |
-| L area | 24,869 um2 |
-| utilization | 52.2% placed, 55.3% routed (run 6) |
+Release 1.0 layout (run 9, commit ce18aa5), 230.85 x 153.9 um, drawn from its GDS by `scripts/gds_picture.py` with
+signal layers M2 to M7 only. The eight cache macros stand along the south edge of the long leg's west part, the four
+stream regfiles in two mirrored pairs in the west leg, and the miss queue fills the long leg's east part. The notch at
+the northeast is empty. The placement by unit is in `runs/tpf_placed.png` and the placed congestion estimate in
+`runs/tpf_congestion.png`.
 
 ## Targets and results
 
-Figures come from run 6 unless noted: the layout that `make route` built from a clean checkout of commit 7e977f6,
-judged by `signoff run signoff/tpf.toml --record` (report excerpts in `runs/first_signoff.rst`, main figures in
-`runs/signoff.csv`) and by the project's own scripts in `make signoff`.
+Figures come from run 9, the release 1.0 layout of commit ce18aa5 (`runs/release_1_0.rst`), which `make finish`
+built from an empty build folder. It was judged by `make signoff SIGNOFF_ARGS=--record` (the sign-off command, main
+figures in `runs/signoff.csv`, and the project's own scripts) and by `signoff run signoff/tpf.toml --release`.
 
-| target (the specification's limit) | measured | where |
-|---|---|---|
-| `signoff run` in all four modes | SIGNOFF OPEN: 27 checks pass (the record among them) and two fail (clocks, electrical), both listed in `signoff/pending`; not signed off | `runs/first_signoff.rst` |
-| die area at most 35,528 um2: the outline fixed at RTL freeze (230.85 x 153.90 um box, L of 24,869 um2) | 35,528 um2 box, 24,869 um2 L | sign-off `goals`, `make utilization-check` |
-| 830 MHz (1.205 ns) at SS, 0.63 V, 100 C, 5% OCV, 36 ps uncertainty, setup in every mode | worst +16.2 ps (func, capture and mbist at SS); shift +1.09 ns | sign-off `slack`, 84 of 84 items |
-| hold at SS, TT and FF in every mode | worst +1.6 ps (FF) | sign-off `slack` |
-| register clock-pin slew at most 60 ps at TT | 67.4 ps on one pin of 12,395 (open) | sign-off `clocks` |
-| slew at most 320 ps at SS (Liberty) | 4 pins up to 336 ps (open) | sign-off `electrical` |
-| clock skew at most 60 ps (the project's own) and insertion at most 500 ps | `core_clk` skew 109.5 ps at SS, 76.9 ps at FF (open); insertion 334.6 to 444.1 ps at SS; `ring_clk` 2.7 ps, `tap_tck` 12.1 ps | `make clock-check` |
-| hit latency at most 5 cycles | 4 | bench, `max_hit_latency` |
-| at least 1,000 hit lookups per 1,000 cycles | 1,000 (strided), 1,000 (same page, random) | bench |
-| MBIST within 4,000 core cycles, on the final netlist, started and read through the TAP | 2,562 on the RTL and on the routed netlist, from three random starts and from all ones | sign-off `gatesim`, `mbist` run |
-| about 50,000 cells | 55,366 synthesized (51,031 logic cells), 60,910 placed with taps, clock tree and hold buffers | sign-off `size`, `placement` |
-| 52% starting utilization on the L | 52.2% placed, 55.3% routed, nothing in the notch | `make utilization-check` |
-| SLVT at most 25% of cells | 0% (6.8% LVT) | `make slvt-check` |
-| 16 chains within 2% of the mean | 772 to 773 flops (mean 772.5), 12,360 scan flops, 33 cells off the chains | `make scan-check` on the routed design |
-| a DLLx1 lockup latch at every clock-tree crossing and nowhere else | 2 DLLx1 (core to ring, ring to TCK), both on chain 7 | `make scan-check` |
-| scan shift through every chain | 32 of 32 shift runs pass on the routed netlist | `make scan-shift` |
-| static IR within 3% at 1.25 times the BIST load (the project's script) | 3.21% VSS, 3.13% VDD (open) | `make ir-check` |
-| static IR within 2.4% at the simulated workload | 1.29% VDD, 1.18% VSS | sign-off `ir` |
-| no control output unknown after reset, TCK stopped too | 75 of 75 checks on the RTL, 76 of 76 on the routed netlist | `make reset-check`, `make reset-check-netlist` |
-| DRC and LVS | no violation (121,288 markers in the rules that stock blocks break too are not judged); LVS traced to the cells' pins | sign-off `drc`, `lvs` |
-| bench, coverage 90%, mutants 85% of 30 and 70% of 20 | all twelve runs pass; 98.8% lines, 94.9% branches; 28 of 30 and 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| target (the specification's limit) | measured | run, commit | where |
+|---|---|---|---|
+| `signoff run` in all four modes | `--release`: SIGNOFF FAIL, 26 checks pass (the record among them) and four fail (slack, electrical, routing, drc), each with its miss listed in `signoff/pending`, which a release run does not excuse; not signed off | run 9, ce18aa5 | `runs/release_1_0.rst` |
+| die area at most 35,528 um2, the outline fixed at RTL freeze | 35,528 um2 box, 24,869 um2 L | run 9, ce18aa5 | sign-off `goals`, `placement` |
+| 830 MHz (1.205 ns) at SS, 0.63 V, 100 C, 5% OCV, 36 ps uncertainty, setup in every mode | -12.0 ps at SS on 2 of 25,562 endpoints in func, capture and mbist (open, in `signoff/pending`); +216 ps at TT, +288 ps at FF; shift +1.07 ns | run 9, ce18aa5 | sign-off `slack` |
+| hold at SS, TT and FF in every mode | worst +8.1 ps (FF); +37.1 ps at SS | run 9, ce18aa5 | sign-off `slack` |
+| register clock-pin slew at most 60 ps at TT | 56.2 ps, worst of 12,395 pins | run 9, ce18aa5 | sign-off `clocks` |
+| slew at most 320 ps (Liberty) at SS, TT and FF | 1 pin at 321.6 ps at SS (open, in `signoff/pending`); 284.0 ps at TT and 287.6 ps at FF | run 9, ce18aa5 | sign-off `electrical` |
+| `core_clk` skew at most 60 ps (the project's) and insertion at most 500 ps at SS, TT and FF | `core_clk` skew 50.3 ps at SS, 42.8 ps at TT, 42.1 ps at FF; insertion 370.9 to 421.3 ps at SS; `ring_clk` 3.7 ps, `tap_tck` 3.0 ps | run 9, ce18aa5 | `make clock-check` |
+| hit latency at most 5 cycles | 4 | run 9, ce18aa5 | bench, `max_hit_latency` |
+| at least 1,000 hit lookups per 1,000 cycles | 1,000 (strided), 1,000 (same page, random) | run 9, ce18aa5 | bench |
+| MBIST within 4,000 core cycles, on the final netlist, started and read through the TAP | 2,562 cycles on the RTL and on the routed netlist, from three random starts and from all ones; a planted fault in each of the twelve macros fails exactly that macro's pass bit | run 9, ce18aa5 | sign-off `gatesim`, `mbist` run |
+| about 50,000 cells | 55,366 synthesized (51,031 logic cells), 62,681 placed with taps, clock tree and hold buffers | run 9, ce18aa5 | sign-off `size`, `placement` |
+| 52% starting utilization on the L | 52.3% placed, 56.3% routed, nothing in the notch | run 9, ce18aa5 | `make utilization-check` |
+| SLVT at most 25% of cells | 0% | run 9, ce18aa5 | `make slvt-check` |
+| 16 chains within 2% of the mean | 772 to 773 flops (mean 772.5), 12,360 scan flops, 33 cells off the chains | run 9, ce18aa5 | `make scan-check` |
+| a DLLx1 lockup latch at every clock-tree crossing and nowhere else | 2 DLLx1 (core to ring, ring to TCK), both on chain 7 | run 9, ce18aa5 | `make scan-check` |
+| scan shift through every chain | 32 of 32 shift runs pass on the routed netlist | run 9, ce18aa5 | `make scan-shift` |
+| static IR within 3% per rail at 1.25 times the heavier of the streaming and BIST loads (the project's script) | 1.31% VDD (worst under the streaming load), 1.41% VSS (under the BIST load); the BIST load is the heavier, 63.6 mW against 54.3 mW | run 9, ce18aa5 | `make ir-check` |
+| static IR within 2.4% at the simulated workload | 1.05% VDD, 0.88% VSS | run 9, ce18aa5 | sign-off `ir` |
+| no control output unknown after reset, TCK stopped too | 75 of 75 checks on the RTL, 76 of 76 on the routed netlist | run 9, ce18aa5 | `make reset-check`, `make reset-check-netlist` |
+| DRC and LVS | 2 M4.S.1 markers at one place, with the matching routing miss (open, in `signoff/pending`); 136,792 markers in the rules that stock blocks break too are not judged; LVS clean (0 shorts, 0 opens) | run 9, ce18aa5 | sign-off `drc`, `lvs` |
+| bench, coverage 90%, mutants 85% of 30 and 70% of 20, review cases planted in copies | all twelve runs pass; 99.2% lines, 95.3% branches; 29 of 30 and 19 of 20; 16 of 16 review cases caught | run 9, ce18aa5 | sign-off `bench`, `coverage`, `mutants`, `faults` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with its review table, the two Murphi models, the
-full RTL at 40 miss-queue entries (frozen, see above), the self-checking testbench with coverage and mutants above
-their bars, the four mode constraints, the flow from synthesis with scan flops through 16 chains stitched by
-placement, clock trees, global and detailed route to a routed GDS, a complete `signoff run` in all four modes, and
-the project's own scripts in `make signoff`, each seen to fail on bad inputs (`make selftest`). CI (`.ci/run`,
-which runs `make ci`) passed on clean checkouts of commits 7e977f6 and 1f8f025 in 18 and 21 minutes.
+full RTL at 40 miss-queue entries (frozen, see below), the self-checking testbench with coverage and mutants above
+their bars, planted SRAM faults that MBIST finds and sixteen review rules removed in copies that the bench catches,
+the four mode constraints, and the flow from synthesis with scan flops through placement by data flow, a balanced
+clock tree, global and detailed route to a routed GDS. Since run 6, the miss queue's pool sits in the long leg
+(`runs/placement_by_data_flow.rst`), the core clock's skew fell from 109.5 to 50.3 ps at SS and the worst register
+clock pin from 67.4 to 56.2 ps at TT, the own IR script counts each load once and reads 1.4% or less, and the
+hand-off views are built by `make handoff` (`runs/closure.rst`, `runs/release_1_0.rst`). Every own script is seen
+to fail on bad inputs (`make selftest`). CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of commits
+e55bfb4, 4a01c33 and c8314ad in 26, 23 and 23 minutes.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure, so the design is not signed off:
 
-- One register clock pin at 67.4 ps against sign-off's 60 ps at the typical corner, and `core_clk` skew of 109.5 ps
-  at SS against the project's 60 ps. The routed clock leaves detour in the crowded west leg. Holding the leaves to
-  20 um across (run 6) did not help: against run 4 the pin slew went from 60.1 to 67.4 ps and the skew from 84.7 to
-  109.5 ps. A routed ECO that split the slow leaves was tried and withdrawn, since its incremental detailed route
-  failed (see `runs/first_signoff.rst`).
-- Four long nets from the west leg into the long leg at up to 336 ps against the 320 ps slew limit at SS.
-- Static IR at 1.25 times the BIST load at 3.21% against 3%, between the regfile pairs and in the southeast corner.
-  The script's load counts every clock gate open.
+- Setup at SS misses by 12.0 ps on 2 of 25,562 endpoints, from the miss queue's entry valid bits in the long leg to
+  the prefetch issue in the west leg. Repair met it on global-route estimates with 13.8 ps to spare.
+- One NAND2x1 input reads 321.6 ps of slew at SS against 320 ps, on a 63 um net across the west leg that no repair
+  buffered.
+- One M4 spacing miss between a VDD via landing and a pool place's clock leaf (sign-off's `routing` and two `drc`
+  markers), which the detailed router reported clean.
+- The routed ECO stage (`make eco`) that would repair such misses on the routed layout worked on run 6 but stopped
+  three times on run 9a on pins without access (DRT-1231), so `make signoff` judges the flow's layout
+  (`runs/closure.rst`).
 
-Known weaknesses: three mutants survive and are argued equivalent or protocol-violating in the sign-off report's
-notes (a BIST compare that needs a faulty SRAM, an inverted clock on an idle pool place, a second walk response for
-one request); review case M5 cannot occur in this RTL, so its rule is shown only by the M4 case; the netlist reset
-simulation replaces the miss queue's 280 waiter-count flops with a model that powers up to a random bit, whose error
-branch has not been seen to fire; the sign-off command's mutants check failed once in CI with an internal
-FileNotFoundError and passed on the rerun; part of the miss queue's pool is placed in the west leg, where the
-congestion, the slow clock leaves and the long nets are.
+Known weaknesses: two mutants survive and are argued equivalent or protocol-violating in the sign-off report's notes
+(an inverted clock on an idle pool place, a second walk response for one request); review case M5 cannot occur in
+this RTL, so its rule is shown only by the M4 case, and review rows R2, L6 and P3's probe rule alone have no copy that
+the bench catches (`doc/design_review.rst`); the netlist reset simulation replaces the miss queue's 280 waiter-count
+flops with a model that powers up to a random bit (its error branch is shown firing in the selftest); the MBIST load
+of the own IR script counts every clock gate open rather than the BIST run's activity; the lookup path spreads into
+the lower west leg, so 31 nets over 100 um join the two legs; the sign-off command's mutants check failed once in CI
+with an internal FileNotFoundError in an earlier session and has not recurred.
+
+## Release 1.0
+
+Release 1.0 is the layout of run 9 at commit ce18aa5, built from an empty build folder by `make finish`, judged by
+`make signoff SIGNOFF_ARGS=--record` and by `signoff run signoff/tpf.toml --release`, and handed off by `make
+handoff` (commands, verdicts and every target's figure in `runs/release_1_0.rst`).
+
+- Passed in sign-off: lock, design, bench, coverage, mutants, faults, gatesim, size, equiv, rtl, structure,
+  crossings, placement, macros, grid, power, ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and
+  goals.
+- Open and listed in `signoff/pending`: setup at SS (-12.0 ps, 2 endpoints), slew at SS (one pin at 321.6 ps), one
+  M4 spacing miss (`routing`, `drc`). The release is not signed off.
+- The project's own scripts on the release layout all pass: chains and lockups, scan shift (32 of 32), clock-tree
+  skew and insertion at three corners, SLVT share, IR at 1.25 times both loads, utilization on the L, and the reset
+  simulation on the RTL and the routed netlist.
+- Hand-off views: GDS, netlists with and without supplies, the LEF abstract of the L, Liberty models at SS and FF for
+  `func`, `shift` and `capture`, SPEF and the four modes' SDC (`doc/integration.rst`, Hand-off views).
+- To rebuild: `make signoff` and `make handoff` from a clean checkout rebuild every result from committed files in
+  about two hours on six threads.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement, flow checks, scan checks, the check scripts on bad inputs (quick set), early sign-off and floorplan targets |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS; each reruns only when the content of its inputs changes; a change to `design.json`, the RTL, the constraints, `flow/config.mk`, `floorplan.mk` or `route.mk` reruns them all, and one to `flow/clock_tree.mk` the flow from the clock tree |
+| `make eco` | the routed ECO of the final layout into `build/tpf/results/asap7/tpf/eco`: slow clock leaves split, slew and hold repaired, only the changed nets routed again (stops on DRT-1231 on run 9a, see `runs/closure.rst`) |
+| `make signoff` | the flow to GDS, then `signoff run signoff/tpf.toml` and the project's own scripts on the final layout; fails if any of them fails (`SIGNOFF_ARGS=--record` records the figures) |
+| `make handoff` | the hand-off views of the final layout into `build/tpf/handoff` (`doc/integration.rst`, Hand-off views); fails when a view is missing, empty or unreadable |
+| `make bench` | `signoff run signoff/tpf.toml --only lock,design,bench` |
+| `make placement-report` | long nets between the legs, placed setup at SS, the congestion estimate and the unit picture of the placed design |
+| `make scan-check`, `make scan-shift` | chain balance and lockups, and the scan shift simulation (placed design, or `SCAN_DB`) |
+| `make clock-check` | skew, insertion delay and clock-pin slew of each clock at three corners (final layout, or `CLOCK_DB`) |
+| `make slvt-check`, `make utilization-check`, `make ir-check` | SLVT share, utilization on the L, static IR at 1.25 times the heavier of the streaming and BIST loads |
+| `make reset-check`, `make reset-check-netlist` | the four-state reset simulation on the RTL and on the final netlist |
+| `make selftest-quick`, `make selftest` | the check scripts on bad inputs (`tests/cases/bad_inputs/README.rst`) |
+| `make model` | the Murphi models (outside CI, about five minutes) |
+
+In run 9 the flow took about 15 minutes to the placed design (two global placements), then 5.5 minutes for the
+clock tree, 8 for global route, 38 for detailed route and 5 for the final report and GDS, on six threads. The
+sign-off command then took about 16 minutes, the own scripts about 10 and `make -j2 handoff` about 8.
 
 ## Layout of the repository
 
@@ -99,8 +129,8 @@ congestion, the slow clock leaves and the long nets are.
 | `sim/` | behavioural models of the three SRAM macros, with the cell faults that the `mbist` bench run plants |
 | `model/` | Murphi models of the protocol and of the lookup pipeline (`make model`) |
 | `constraints/` | SDC by mode: `func`, `shift`, `capture`, `mbist` |
-| `flow/` | ORFS configuration and the block's Tcl: scan swap and stitching, floorplan, macros, pins, power grid |
-| `scripts/` | the project's own checks and CI steps |
+| `flow/` | ORFS configuration and the block's Tcl: scan swap and stitching, floorplan, placement by data flow, clock tree, power grid, routed ECO |
+| `scripts/` | the project's own checks, the hand-off views and the CI steps |
 | `tests/cases/` | inputs written for the project's tests: the four-state reset simulation, the scan shift simulation, bad inputs for the check scripts, and the review cases that sign-off plants in copies (`faults/`) |
 | `signoff/` | sign-off configuration, the specification's locked limits, and the pending list |
 | `doc/` | specification (`plan.rst`, `interface.rst`), scan chains, design review, integration notes |
@@ -110,25 +140,23 @@ congestion, the slow clock leaves and the long nets are.
 
 The project needs the `signoff` command (the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, rumur and Python 3,
-and for the layout picture a Python with the `klayout` module (`$PYTHON_EXE scripts/gds_picture.py GDS PNG`).
-`.ci/run` installs the Debian packages it needs.
+and for the layout picture and the hand-off checks a Python with the `klayout` module (`$PYTHON_EXE`). `.ci/run`
+installs the Debian packages it needs.
 
-## Commands
+## RTL freeze and outline
 
-| command | what it does |
+The RTL is frozen at commit dee1f2f: `rtl/` has not changed since. The SRAM models in `sim/` have since gained the
+cell faults that the bench plants (none unless a run asks for one), and `design.json` lists the package that holds
+them among the bench files. A later RTL change needs a reason from a report, a review or a failing test.
+
+The outline is the one that 52% utilization gives with the first synthesis at 40 miss-queue entries (cells
+8,870 um2 and macros 4,028 um2 over 0.52). The specification's locked limits hold the die to the box since the
+freeze.
+
+| outline | value |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement, flow checks, scan checks, the check scripts on bad inputs (quick set), early sign-off and floorplan targets |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS; each reruns only when the content of its inputs changes; a change to `flow/config.mk`, `floorplan.mk` or `route.mk` reruns them all, and one to `flow/clock_tree.mk` the flow from the clock tree |
-| `make signoff` | the flow to GDS, then `signoff run signoff/tpf.toml` and the project's own scripts on the final layout; fails if any of them fails |
-| `make bench` | `signoff run signoff/tpf.toml --only lock,design,bench` |
-| `make scan-check`, `make scan-shift` | chain balance and lockups, and the scan shift simulation (placed design, or `SCAN_DB`) |
-| `make clock-check` | skew, insertion delay and clock-pin slew of each clock at three corners (final layout, or `CLOCK_DB`) |
-| `make slvt-check`, `make utilization-check`, `make ir-check` | SLVT share, utilization on the L, static IR at 1.25 times the BIST load |
-| `make reset-check`, `make reset-check-netlist` | the four-state reset simulation on the RTL and on the final netlist |
-| `make selftest-quick`, `make selftest` | the check scripts on bad inputs (`tests/cases/bad_inputs/README.rst`) |
-| `make placement-report` | long nets between the legs, placed setup at SS, the congestion estimate and the unit picture of the placed design |
-| `make handoff` | the hand-off views of the final layout into `build/tpf/handoff` (`doc/integration.rst`, Hand-off views); fails when a view is missing, empty or unreadable |
-| `make model` | the Murphi models (outside CI, about five minutes) |
-
-In run 6 the flow from a clean checkout took about 65 minutes on six threads to the routed database (36 of them in
-detailed route) and 5 more to GDS. The sign-off command then took about 13 minutes and the own scripts about 10.
+| bounding box | 230.85 x 153.90 um (35,528 um2) |
+| notch | 138.51 x 76.95 um at the northeast corner (30% of the box) |
+| west leg | 92.34 um wide, full height |
+| long (south) leg | full width, 76.95 um high |
+| L area | 24,869 um2 |
