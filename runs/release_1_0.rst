@@ -144,3 +144,4 @@ cleared exactly that macro's pass bit (``doc/integration.rst``, Memory BIST). Th
 (``tpf_scan_chains.tsv``) was generated from the routed netlist by ``scripts/handoff/scan_description.py`` and agrees
 with the database trace.
 
+CI (``.ci/run`` with an empty home folder) passed on a clean checkout of the release commit in 24 minutes.

@@ -56,7 +56,7 @@ clock tree, global and detailed route to a routed GDS. Since run 6, the miss que
 clock pin from 67.4 to 56.2 ps at TT, the own IR script counts each load once and reads 1.4% or less, and the
 hand-off views are built by `make handoff` (`runs/closure.rst`, `runs/release_1_0.rst`). Every own script is seen
 to fail on bad inputs (`make selftest`). CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of commits
-e55bfb4, 4a01c33 and c8314ad in 26, 23 and 23 minutes.
+e55bfb4, 4a01c33, c8314ad and the release commit ce18aa5 in 26, 23, 23 and 24 minutes.
 
 Open, each in `signoff/pending` with its figure, so the design is not signed off:
 
