@@ -180,19 +180,22 @@ selftest: $(STAMPS)/cts.done
 	PLACED_DB=$(PLACED_DB) CTS_DB=$(RESULTS)/4_cts.odb scripts/selftest.sh
 
 # Sign-off
-# Rebuilds the layout to GDS, runs the sign-off command and then the project's own scripts on the same layout.
-# Every step runs, and the target fails if any of them failed. The routed ECO is not part of it: on run 9 its
-# detailed route stopped three times on pins without access (runs/closure.rst), so the last slew misses are repaired
-# in the flow. make eco and sign-off with -D results=$(ECO_RESULTS) judge an ECO layout.
-SIGNOFF_LAYOUT := SCAN_DB=$(RESULTS)/6_final.odb
+# Rebuilds the layout to GDS, repairs its last misses by the routed ECO (scripts/eco.mk), runs the sign-off command
+# on the ECO's layout and then the project's own scripts on the same layout. Every step runs, and the target fails
+# if any of them failed. The placed utilization is read from the flow's placed database.
+# The paths are absolute, since a variable given on make's command line reaches the flow's own make too, which runs
+# in another folder.
+ECO_FINAL := $(CURDIR)/$(ECO_RESULTS)/6_final
+SIGNOFF_LAYOUT := SCAN_DB=$(ECO_FINAL).odb CLOCK_DB=$(ECO_FINAL).odb SLVT_NETLIST=$(ECO_FINAL).v IR_DB=$(ECO_FINAL).odb \
+  IR_SPEF=$(ECO_FINAL).spef FINAL_DB=$(ECO_FINAL).odb FINAL_NETLIST=$(ECO_FINAL).v
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-signoff: $(STAMPS)/finish.done
+signoff: $(STAMPS)/eco.done
 	@set -o pipefail; status=0; \
-	signoff run signoff/tpf.toml --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tpf.toml -D results=$(ECO_RESULTS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	for check in scan-shift clock-check slvt-check ir-check utilization-check reset-check reset-check-netlist; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_LAYOUT) || { status=1; echo "FAIL $$check"; }; \

@@ -1,16 +1,19 @@
 # Routed ECO of tpf: clock-pin slew, data slew and hold, with only the changed nets routed again
 
 foreach name {ECO_INPUT_DB ECO_INPUT_SDC ECO_SPEF_SLOW ECO_SPEF_TYPICAL ECO_SPEF_FAST ECO_CLOCK_PIN_SLEW_PS ECO_SLEW_MARGIN
-              ECO_HOLD_MARGIN RESULTS_DIR REPORTS_DIR} {
+              ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ACCESS_HALO_UM RESULTS_DIR REPORTS_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name is not set"
   }
 }
-if {![info exists ::env(ECO_ACCESS_PINS)]} {
-  set ::env(ECO_ACCESS_PINS) ""
+foreach name {ECO_ACCESS_PINS ECO_REROUTE_NETS} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) ""
+  }
 }
 set clock_pin_slew_ps $::env(ECO_CLOCK_PIN_SLEW_PS)
 set slew_margin $::env(ECO_SLEW_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Corners
@@ -160,10 +163,11 @@ foreach net $split_nets {
 }
 report_state "clock leaves split"
 
-# Slew and hold repair
+# Slew, setup and hold repair
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_design -slew_margin $slew_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalization
@@ -219,6 +223,60 @@ foreach id [dict keys $before] {
     }
   }
 }
+# Neighbours
+# The detailed router chooses the access points of a row of abutting cells together. A new, resized or moved cell
+# can leave a neighbour's pin without an access point on a net whose wires were kept, and the router then stops
+# (DRT-1231, three times on run 9a, each on a cell near the ECO's buffers). Every net on a cell within the halo of a
+# changed cell, in its row and the rows above and below, is therefore routed again too.
+set dbu [$block getDbUnitsPerMicron]
+set halo_x [expr {round($::env(ECO_ACCESS_HALO_UM) * $dbu)}]
+set halo_y [expr {[[lindex [$block getRows] 0] getSite] eq "NULL" ? 0 : [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set areas {}
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {[dict exists $before $id] &&
+      [lrange [dict get $before $id] 0 2] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend areas [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+set neighbour_nets 0
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [llength [$inst getITerms]] == 0} continue
+  set box [$inst getBBox]
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getId]]} continue
+      dict set changed [$net getId] $net
+      incr neighbour_nets
+    }
+    break
+  }
+}
+puts "eco: [llength $areas] new or changed cells, $neighbours cells within $::env(ECO_ACCESS_HALO_UM) um, $neighbour_nets more nets routed again"
+
+# Named nets
+# Nets that sign-off's routing check found too close to another shape in the input layout are routed again.
+foreach name [split $::env(ECO_REROUTE_NETS)] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: net $name of ECO_REROUTE_NETS is not in the layout"
+  }
+  dict set changed [$net getId] $net
+  puts "eco: [$net getName] routed again by name"
+}
+
 # A pin without access point (DRT-1231) stops the router on a net whose wires it keeps. The make step runs the ECO
 # again with such pins in ECO_ACCESS_PINS, and their nets lose their wires as well.
 foreach pin_name [split $::env(ECO_ACCESS_PINS)] {

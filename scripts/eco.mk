@@ -13,7 +13,16 @@ ECO_INPUTS := flow/eco.tcl scripts/eco.mk
 # estimates until the final extraction.
 ECO_CLOCK_PIN_SLEW_PS ?= 55
 ECO_SLEW_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 0
+
+# Cells within this distance of a new, resized or moved cell have all their nets routed again (flow/eco.tcl,
+# Neighbours).
+ECO_ACCESS_HALO_UM ?= 2
+
+# Nets routed again by name: sign-off's routing check on run 9 found the M4 end of this pool clock leaf 24 nm from
+# a VDD via landing at (101.42, 62.39) um, which the detailed router had reported clean.
+ECO_REROUTE_NETS ?= clknet_2_1_0_u_miss_queue.gen_pool[51].place_clock
 
 # Parasitics of the final layout
 # The final report's SPEF is the extraction that sign-off reads at every corner. Another file can be given for
@@ -25,7 +34,8 @@ ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
 ECO_ENV := ECO_INPUT_DB=$(abspath $(RESULTS)/6_final.odb) ECO_INPUT_SDC=$(abspath $(RESULTS)/6_final.sdc) \
   ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_TYPICAL=$(abspath $(ECO_SPEF_TYPICAL)) \
   ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) ECO_CLOCK_PIN_SLEW_PS=$(ECO_CLOCK_PIN_SLEW_PS) \
-  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_ACCESS_HALO_UM=$(ECO_ACCESS_HALO_UM) ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)'
 
 .PHONY: eco
 $(STAMPS)/eco.hash: FORCE
@@ -36,7 +46,7 @@ $(STAMPS)/eco.hash: FORCE
 # session kept the stopped route's markers, and every later iteration reported them unchanged. Pins known from an
 # earlier run can be given in the environment as ECO_ACCESS_PINS, which saves the stopped route.
 ECO_LOG := $(BUILD)/logs/asap7/tpf/$(ECO_VARIANT)/6_0_eco.log
-ECO_RUNS := 3
+ECO_RUNS := 5
 
 # The final report and the GDS merge of the variant then run as they do for the flow's own results.
 $(STAMPS)/eco.done: $(STAMPS)/finish.done $(STAMPS)/eco.hash

@@ -1,9 +1,9 @@
-# Hand-off views of the final layout: make handoff, or make -j2 handoff for two sessions at a time
+# Hand-off views of the final layout, the routed ECO's: make handoff, or make -j2 handoff for two sessions at a time
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_DB ?= $(RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_DB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
 HANDOFF_FEEDS ?= signoff/tpf.toml
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_CORNERS := ss ff
@@ -28,7 +28,7 @@ handoff: $(HANDOFF)/tpf.gds $(HANDOFF)/tpf.lef $(HANDOFF)/tpf_scan_chains.tsv \
 	$(KLAYOUT_PYTHON) scripts/handoff/check.py $(HANDOFF) $(HANDOFF_WORK) --feeds $(HANDOFF_WORK)/feeds.toml
 
 # Every view is built again on each run, since HANDOFF_DB may name another layout with older files.
-$(BUILD)/handoff.start: handoff-force $(if $(filter $(RESULTS)/6_final.odb,$(HANDOFF_DB)),$(STAMPS)/finish.done)
+$(BUILD)/handoff.start: handoff-force $(if $(filter $(ECO_RESULTS)/6_final.odb,$(HANDOFF_DB)),$(STAMPS)/eco.done)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@test -s $(HANDOFF_DB) || { echo "handoff: no database $(HANDOFF_DB)"; exit 1; }
 	@test -s $(HANDOFF_GDS) || { echo "handoff: no GDS $(HANDOFF_GDS)"; exit 1; }
