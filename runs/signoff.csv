@@ -4,16 +4,16 @@ tpf,bench_invalidation_ack_cycles,623
 tpf,bench_max_hit_latency,4
 tpf,bench_max_walked_wait,569
 tpf,bench_mbist_cycles,2562
-tpf,cell_area_um2,9978.77
+tpf,cell_area_um2,9980.07
 tpf,core_area_um2,34701.4
 tpf,die_area_um2,35527.8
 tpf,excepted_endpoints,15092
 tpf,exceptions,19
-tpf,hold_slack_ns,0.008061
+tpf,hold_slack_ns,0.007874
 tpf,max_delays_ns,11.205
 tpf,period_ns,1.205
-tpf,power_mw,54.581
-tpf,setup_slack_ns,-0.011997
+tpf,power_mw,54.5764
+tpf,setup_slack_ns,0.013495
 tpf,synth_cells,55366
 tpf,timed_endpoints,102956
-tpf,wire_length_um,536099
+tpf,wire_length_um,535983
