@@ -83,7 +83,9 @@ report_state "before"
 
 # Snapshot
 # Every instance's cell, place and connections, so that the changed nets can be found after the edits. Fill is
-# taken out first and placed again after routing.
+# taken out first and placed again after routing. Instances are known by name and nets by a checked id: repair can
+# remove a buffer and its net, and the database may give a removed object's id to a new one, or return the freed
+# object for it (a garbled net name in the list of changed nets on run 10's first rebuild).
 remove_fillers
 proc connections {inst} {
   set nets {}
@@ -97,7 +99,7 @@ proc connections {inst} {
 }
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
     [$inst getPlacementStatus] [connections $inst]]
 }
 
@@ -173,7 +175,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # Legalization
 # Only new and resized cells may move. Every other cell is locked for the placer and given its old status back.
 foreach inst [$block getInsts] {
-  set id [$inst getId]
+  set id [$inst getName]
   if {[dict exists $before $id] && [lindex [dict get $before $id] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
@@ -182,7 +184,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst [$block getInsts] {
-  set id [$inst getId]
+  set id [$inst getName]
   if {[dict exists $before $id]} {
     $inst setPlacementStatus [lindex [dict get $before $id] 3]
   }
@@ -194,7 +196,7 @@ check_placement -verbose
 # and the router keeps every other net's wires as they are.
 set changed {}
 foreach inst [$block getInsts] {
-  set id [$inst getId]
+  set id [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   set nets [connections $inst]
   if {[dict exists $before $id]} {
@@ -207,16 +209,16 @@ foreach inst [$block getInsts] {
     }
   }
   foreach entry $nets {
-    set net [odb::dbNet_getNet $block [lindex [split $entry =] 1]]
+    set net [odb::dbNet_getValidNet $block [lindex [split $entry =] 1]]
     if {$net ne "NULL"} {
       dict set changed [$net getId] $net
     }
   }
 }
 foreach id [dict keys $before] {
-  if {[odb::dbInst_getInst $block $id] eq "NULL"} {
+  if {[$block findInst $id] eq "NULL"} {
     foreach entry [lindex [dict get $before $id] 4] {
-      set net [odb::dbNet_getNet $block [lindex [split $entry =] 1]]
+      set net [odb::dbNet_getValidNet $block [lindex [split $entry =] 1]]
       if {$net ne "NULL"} {
         dict set changed [$net getId] $net
       }
@@ -233,7 +235,7 @@ set halo_x [expr {round($::env(ECO_ACCESS_HALO_UM) * $dbu)}]
 set halo_y [expr {[[lindex [$block getRows] 0] getSite] eq "NULL" ? 0 : [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set areas {}
 foreach inst [$block getInsts] {
-  set id [$inst getId]
+  set id [$inst getName]
   if {[dict exists $before $id] &&
       [lrange [dict get $before $id] 0 2] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     continue

@@ -1,10 +1,11 @@
-Closure of the clock tree, slew and IR (runs 7 to 9)
-====================================================
+Closure of the clock tree, slew, IR and the routed ECO (runs 7 to 10)
+=====================================================================
 
 Run 6 missed four items: one register clock pin at 67.4 ps against sign-off's 60 ps at TT, four long nets at up to
 336 ps against the 320 ps slew limit at SS, ``core_clk`` skew of 109.5 ps at SS against the project's 60 ps, and the
-own IR script at 3.21% against 3%. Runs 7 to 9 took them on at their causes. Each run was built with ``make`` in a
-clone under ``/var/cache`` on six threads, and runs 8 and 9 reused the stages whose inputs had not changed.
+own IR script at 3.21% against 3%. Runs 7 to 9 took them on at their causes, and run 10 repaired the last three
+misses of run 9 by the routed ECO. Each run was built with ``make`` in a clone under ``/var/cache`` on six threads, and
+runs 8 to 10 reused the stages whose inputs had not changed.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +28,12 @@ clone under ``/var/cache`` on six threads, and runs 8 and 9 reused the stages wh
        split. The routed ECO stage was then run on it.
    * - 9
      - c8314ad
-     - Run 9a's placement; the ``test_mode`` net is repaired after the tree. The release layout
+     - Run 9a's placement; the ``test_mode`` net is repaired after the tree. The release 1.0 layout
        (``runs/release_1_0.rst``).
+   * - 10
+     - 9fa42d8
+     - Run 9's layout, repaired by the routed ECO with the nets of neighbouring cells routed again. The release 1.1
+       layout (``runs/release_1_1.rst``).
 
 Clock tree
 ----------
@@ -106,7 +111,7 @@ pin without an access point, and each rerun added the pins already found and sto
 The stage was therefore taken out of ``make signoff``, which judges the flow's own layout again, and the slew misses
 were fixed upstream (run 9). ``make eco`` remains a stage of its own. Our reading is that the new buffers, legalized
 among locked cells and next to wires that were kept, leave neighbouring pins with no legal access; destroying the
-wires of every net on the cells around each new buffer should remove the cause, and is not yet tried.
+wires of every net on the cells around each new buffer should remove the cause. Run 10 tried that (below).
 
 IR
 --
@@ -141,12 +146,68 @@ kind of path. The other is one M4 spacing miss between a VDD via landing and a p
 router did not. The three stand in ``signoff/pending``; each would be an ECO of a few cells once the stage routes
 incrementally on this layout.
 
+Run 10: the routed ECO on run 9
+-------------------------------
+
+The detailed router chooses the access points of a row of abutting cells together, so a buffer legalized into a row
+changes its neighbours' choice too, and a neighbour whose net kept its wires can then be left with none. The ECO now
+routes again every net on a cell within 2 um of a new, resized or moved cell, in its row and the rows above and
+below. It also repairs setup (a 10 ps margin, as the flow's) and routes again, by name, the pool clock leaf that
+sign-off found 24 nm from the VDD via. Its log on run 9, which reads the final SPEF at each corner::
+
+    eco: before, worst register clock pin slew 56.2 ps at typical (...gen_pool[72].echo[34]$_DFF_P_/CLK), 2 over 55 ps
+    eco: before, worst setup slack -12.0 ps, worst hold slack 8.8 ps
+    eco: clknet_2_2_0_u_miss_queue.gen_pool\[72\].place_clock, 7 of 13 sinks moved to eco_clock_buffer_0
+    [INFO RSZ-0038] Inserted 10 buffers in 9 nets.
+    [INFO RSZ-0094] Found 5 endpoints with setup violations.
+    [INFO RSZ-0059] Removed 1 buffers.
+    [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+    [INFO RSZ-0033] No hold violations found.
+    eco: 13 new or changed cells, 199 cells within 2 um, 704 more nets routed again
+    eco: 735 changed nets routed again
+    eco: after repair, changed nets estimated, worst setup slack 13.2 ps, worst hold slack 4.7 ps
+
+The detailed router ran in the first session with no DRT-1231, and ended clean after six iterations (3,651, 186, 92,
+7, 7 and 0 markers) in 10.7 minutes at 16.0 GB; the whole ``make eco``, with the final report and the GDS, took 22.7
+minutes. The sign-off run of the result passed every check, and the four pending rows were removed. Which of the
+rerouted neighbour nets the router would otherwise have stopped on is not known: the ECO was not run on run 9 without
+them, and run 9a, where it stopped, is another layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 9 (flow)
+     - Run 10 (after the ECO)
+   * - setup at SS, worst over modes (ps)
+     - -12.0 (2 endpoints)
+     - +13.5
+   * - hold at FF, worst over modes (ps)
+     - +8.1
+     - +7.9
+   * - slew at SS, TT, FF (ps, limit 320)
+     - 321.6, 284.0, 287.6
+     - 288.7, 256.2, 254.4
+   * - worst register clock pin at TT (ps, limit 60)
+     - 56.2
+     - 53.1
+   * - ``core_clk`` skew at SS, TT, FF (ps, own check)
+     - 50.3, 42.8, 42.1
+     - 51.4, 42.5, 42.0
+   * - sign-off ``routing`` and ``drc``
+     - 1 M4 spacing miss, 2 M4.S.1 markers
+     - 0, 0
+   * - cell area (um2)
+     - 9,978.8
+     - 9,980.1
+
 Figures
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 14 14
+   :widths: 25 13 13 13 12 12 12
 
    * - Figure
      - Run 6
@@ -154,35 +215,41 @@ Figures
      - Run 8
      - Run 9a
      - Run 9
+     - Run 10
    * - ``core_clk`` skew at SS, TT, FF (ps, own check)
      - 109.5, 87.9, 76.9
      - 64.7, 61.3, 60.3
      - 45.5, 43.4, 42.9
      - 51.8, 45.1, 43.1
      - 50.3, 42.8, 42.1
+     - 51.4, 42.5, 42.0
    * - worst register clock pin at TT (ps)
      - 67.4
      - 158.2
      - 84.0
      - 52.9
      - 56.2
+     - 53.1
    * - ``electrical``
      - 4 pins over at SS
      - 26 of 26
      - 13 of 25
      - 13 of 25
      - 21 of 25, 1 pin at 321.6 ps at SS
+     - 26 of 26
    * - setup, hold, worst over modes and corners (ps)
      - +16.2, +1.6
      - not run
      - +1.3, +4.7
      - not run
      - -12.0, +8.1
+     - +13.5, +7.9
    * - own IR, VDD and VSS at 1.25 times the heavier load
      - 3.13%, 3.21% (double count)
      - not run
      - 1.32%, 1.41%
      - not run
+     - 1.31%, 1.41%
      - 1.31%, 1.41%
    * - sign-off IR, VDD and VSS
      - 1.29%, 1.18%
@@ -190,15 +257,18 @@ Figures
      - 1.06%, 0.88%
      - not run
      - 1.05%, 0.88%
+     - 1.05%, 0.88%
    * - cell area (um2)
      - 9,727.6
      - not run
      - 9,969.3
      - not run
      - 9,978.8
+     - 9,980.1
 
 Run 7 was judged by the own clock check and by ``signoff run --only clocks,electrical``, run 8 by the whole
 ``signoff run`` (SIGNOFF FAIL: 27 checks pass, ``electrical`` and ``record`` fail, ``clocks`` open, with the pending
 rows of run 6) and the own IR script, and run 9a by the own clock check and ``signoff run --only
-electrical,clocks``. Run 9 is the release, judged by the whole ``signoff run`` with ``--record`` and then with
-``--release``, and by the own scripts (``runs/release_1_0.rst``).
+electrical,clocks``. Run 9 is release 1.0, judged by the whole ``signoff run`` with ``--record`` and then with
+``--release``, and by the own scripts (``runs/release_1_0.rst``). Run 10 is release 1.1, judged the same way on the
+ECO's layout (``runs/release_1_1.rst``).

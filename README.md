@@ -9,66 +9,59 @@ at 830 MHz (1.205 ns) in an L-shaped outline.
 
 <img src="runs/tpf_routed.png" alt="Routed tpf" width="480">
 
-Release 1.0 layout (run 9, commit ce18aa5), 230.85 x 153.9 um, drawn from its GDS by `scripts/gds_picture.py` with
-signal layers M2 to M7 only. The eight cache macros stand along the south edge of the long leg's west part, the four
-stream regfiles in two mirrored pairs in the west leg, and the miss queue fills the long leg's east part. The notch at
-the northeast is empty. The placement by unit is in `runs/tpf_placed.png` and the placed congestion estimate in
-`runs/tpf_congestion.png`.
+Release 1.1 layout (run 10, commit 9fa42d8 and its record at 9ee34b2), 230.85 x 153.9 um, drawn from its GDS by
+`scripts/gds_picture.py` with signal layers M2 to M7 only. The eight cache macros stand along the south edge of the
+long leg's west part, the four stream regfiles in two mirrored pairs in the west leg, and the miss queue fills the
+long leg's east part. The notch at the northeast is empty. The placement by unit is in `runs/tpf_placed.png` and the
+placed congestion estimate in `runs/tpf_congestion.png`.
 
 ## Targets and results
 
-Figures come from run 9, the release 1.0 layout of commit ce18aa5 (`runs/release_1_0.rst`), which `make finish`
-built from an empty build folder. It was judged by `make signoff SIGNOFF_ARGS=--record` (the sign-off command, main
-figures in `runs/signoff.csv`, and the project's own scripts) and by `signoff run signoff/tpf.toml --release`.
+Figures come from run 10, the release 1.1 layout (`runs/release_1_1.rst`): the flow's layout of run 9, which `make
+finish` rebuilt bit for bit from an empty build folder, repaired by the routed ECO (`make eco`). It was judged by
+`make signoff` (the sign-off command on the ECO's layout, main figures recorded in `runs/signoff.csv`, and the
+project's own scripts) and by `signoff run signoff/tpf.toml --release`.
 
 | target (the specification's limit) | measured | run, commit | where |
 |---|---|---|---|
-| `signoff run` in all four modes | `--release`: SIGNOFF FAIL, 26 checks pass (the record among them) and four fail (slack, electrical, routing, drc), each with its miss listed in `signoff/pending`, which a release run does not excuse; not signed off | run 9, ce18aa5 | `runs/release_1_0.rst` |
-| die area at most 35,528 um2, the outline fixed at RTL freeze | 35,528 um2 box, 24,869 um2 L | run 9, ce18aa5 | sign-off `goals`, `placement` |
-| 830 MHz (1.205 ns) at SS, 0.63 V, 100 C, 5% OCV, 36 ps uncertainty, setup in every mode | -12.0 ps at SS on 2 of 25,562 endpoints in func, capture and mbist (open, in `signoff/pending`); +216 ps at TT, +288 ps at FF; shift +1.07 ns | run 9, ce18aa5 | sign-off `slack` |
-| hold at SS, TT and FF in every mode | worst +8.1 ps (FF); +37.1 ps at SS | run 9, ce18aa5 | sign-off `slack` |
-| register clock-pin slew at most 60 ps at TT | 56.2 ps, worst of 12,395 pins | run 9, ce18aa5 | sign-off `clocks` |
-| slew at most 320 ps (Liberty) at SS, TT and FF | 1 pin at 321.6 ps at SS (open, in `signoff/pending`); 284.0 ps at TT and 287.6 ps at FF | run 9, ce18aa5 | sign-off `electrical` |
-| `core_clk` skew at most 60 ps (the project's) and insertion at most 500 ps at SS, TT and FF | `core_clk` skew 50.3 ps at SS, 42.8 ps at TT, 42.1 ps at FF; insertion 370.9 to 421.3 ps at SS; `ring_clk` 3.7 ps, `tap_tck` 3.0 ps | run 9, ce18aa5 | `make clock-check` |
-| hit latency at most 5 cycles | 4 | run 9, ce18aa5 | bench, `max_hit_latency` |
-| at least 1,000 hit lookups per 1,000 cycles | 1,000 (strided), 1,000 (same page, random) | run 9, ce18aa5 | bench |
-| MBIST within 4,000 core cycles, on the final netlist, started and read through the TAP | 2,562 cycles on the RTL and on the routed netlist, from three random starts and from all ones; a planted fault in each of the twelve macros fails exactly that macro's pass bit | run 9, ce18aa5 | sign-off `gatesim`, `mbist` run |
-| about 50,000 cells | 55,366 synthesized (51,031 logic cells), 62,681 placed with taps, clock tree and hold buffers | run 9, ce18aa5 | sign-off `size`, `placement` |
-| 52% starting utilization on the L | 52.3% placed, 56.3% routed, nothing in the notch | run 9, ce18aa5 | `make utilization-check` |
-| SLVT at most 25% of cells | 0% | run 9, ce18aa5 | `make slvt-check` |
-| 16 chains within 2% of the mean | 772 to 773 flops (mean 772.5), 12,360 scan flops, 33 cells off the chains | run 9, ce18aa5 | `make scan-check` |
-| a DLLx1 lockup latch at every clock-tree crossing and nowhere else | 2 DLLx1 (core to ring, ring to TCK), both on chain 7 | run 9, ce18aa5 | `make scan-check` |
-| scan shift through every chain | 32 of 32 shift runs pass on the routed netlist | run 9, ce18aa5 | `make scan-shift` |
-| static IR within 3% per rail at 1.25 times the heavier of the streaming and BIST loads (the project's script) | 1.31% VDD (worst under the streaming load), 1.41% VSS (under the BIST load); the BIST load is the heavier, 63.6 mW against 54.3 mW | run 9, ce18aa5 | `make ir-check` |
-| static IR within 2.4% at the simulated workload | 1.05% VDD, 0.88% VSS | run 9, ce18aa5 | sign-off `ir` |
-| no control output unknown after reset, TCK stopped too | 75 of 75 checks on the RTL, 76 of 76 on the routed netlist | run 9, ce18aa5 | `make reset-check`, `make reset-check-netlist` |
-| DRC and LVS | 2 M4.S.1 markers at one place, with the matching routing miss (open, in `signoff/pending`); 136,792 markers in the rules that stock blocks break too are not judged; LVS clean (0 shorts, 0 opens) | run 9, ce18aa5 | sign-off `drc`, `lvs` |
-| bench, coverage 90%, mutants 85% of 30 and 70% of 20, review cases planted in copies | all twelve runs pass; 99.2% lines, 95.3% branches; 29 of 30 and 19 of 20; 16 of 16 review cases caught | run 9, ce18aa5 | sign-off `bench`, `coverage`, `mutants`, `faults` |
+| `signoff run` in all four modes | SIGNOFF PASS on tpf, 29 checks, with `--record` and with `--release`; nothing pending | run 10, RELCOMMIT | `runs/release_1_1.rst` |
+| die area at most 35,528 um2, the outline fixed at RTL freeze | 35,528 um2 box, 24,869 um2 L | run 10, RELCOMMIT | sign-off `goals`, `placement` |
+| 830 MHz (1.205 ns) at SS, 0.63 V, 100 C, 5% OCV, 36 ps uncertainty, setup in every mode | +13.5 ps at SS in func, capture and mbist; +227 ps at TT, +306 ps at FF; shift +4.50 ns | run 10, RELCOMMIT | sign-off `slack` |
+| hold at SS, TT and FF in every mode | worst +7.9 ps (FF); +12.4 ps at SS (shift), +37.6 ps at SS in func | run 10, RELCOMMIT | sign-off `slack` |
+| register clock-pin slew at most 60 ps at TT | 53.1 ps, worst of 12,395 pins | run 10, RELCOMMIT | sign-off `clocks` |
+| slew at most 320 ps (Liberty) at SS, TT and FF | 288.7 ps at SS, 256.2 ps at TT, 254.4 ps at FF | run 10, RELCOMMIT | sign-off `electrical` |
+| `core_clk` skew at most 60 ps (the project's) and insertion at most 500 ps at SS, TT and FF | `core_clk` skew 51.4 ps at SS, 42.5 ps at TT, 42.0 ps at FF; insertion 370.0 to 421.4 ps at SS; `ring_clk` 3.7 ps, `tap_tck` 3.0 ps | run 10, RELCOMMIT | `make clock-check` |
+| hit latency at most 5 cycles | 4 | run 10, RELCOMMIT | bench, `max_hit_latency` |
+| at least 1,000 hit lookups per 1,000 cycles | 1,000 (strided), 1,000 (same page, random) | run 10, RELCOMMIT | bench |
+| MBIST within 4,000 core cycles, on the final netlist, started and read through the TAP | 2,562 cycles on the RTL and on the routed netlist, from three random starts and from all ones; a planted fault in each of the twelve macros fails exactly that macro's pass bit | run 10, RELCOMMIT | sign-off `gatesim`, `mbist` run |
+| about 50,000 cells | 55,366 synthesized (51,031 logic cells), 62,691 placed with taps, clock tree, hold and ECO buffers | run 10, RELCOMMIT | sign-off `size`, `placement` |
+| 52% starting utilization on the L | 52.3% placed, 56.3% routed, nothing in the notch | run 10, RELCOMMIT | `make utilization-check` |
+| SLVT at most 25% of cells | 0% | run 10, RELCOMMIT | `make slvt-check` |
+| 16 chains within 2% of the mean | 772 to 773 flops (mean 772.5), 12,360 scan flops, 33 cells off the chains | run 10, RELCOMMIT | `make scan-check` |
+| a DLLx1 lockup latch at every clock-tree crossing and nowhere else | 2 DLLx1 (core to ring, ring to TCK), both on chain 7 | run 10, RELCOMMIT | `make scan-check` |
+| scan shift through every chain | 32 of 32 shift runs pass on the routed netlist | run 10, RELCOMMIT | `make scan-shift` |
+| static IR within 3% per rail at 1.25 times the heavier of the streaming and BIST loads (the project's script) | 1.31% VDD (worst under the streaming load), 1.41% VSS (under the BIST load); the BIST load is the heavier, 63.6 mW against 54.3 mW | run 10, RELCOMMIT | `make ir-check` |
+| static IR within 2.4% at the simulated workload | 1.05% VDD, 0.88% VSS | run 10, RELCOMMIT | sign-off `ir` |
+| no control output unknown after reset, TCK stopped too | 75 of 75 checks on the RTL, 76 of 76 on the routed netlist | run 10, RELCOMMIT | `make reset-check`, `make reset-check-netlist` |
+| DRC and LVS | 0 judged markers (136,882 markers in the rules that stock blocks break too are not judged); router rules clean; LVS clean (0 shorts, 0 opens) | run 10, RELCOMMIT | sign-off `drc`, `routing`, `lvs` |
+| bench, coverage 90%, mutants 85% of 30 and 70% of 20, review cases planted in copies | all twelve runs pass; 99.2% lines, 95.3% branches; 29 of 30 and 19 of 20; 16 of 16 review cases caught | run 10, RELCOMMIT | sign-off `bench`, `coverage`, `mutants`, `faults` |
 
 ## Status
+
+Signed off: `make signoff` ends SIGNOFF PASS on tpf in all four modes, with every own script passing, and `signoff
+run --release` agrees (`runs/release_1_1.rst`); `signoff/pending` is empty and has been removed.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with its review table, the two Murphi models, the
 full RTL at 40 miss-queue entries (frozen, see below), the self-checking testbench with coverage and mutants above
 their bars, planted SRAM faults that MBIST finds and sixteen review rules removed in copies that the bench catches,
 the four mode constraints, and the flow from synthesis with scan flops through placement by data flow, a balanced
-clock tree, global and detailed route to a routed GDS. Since run 6, the miss queue's pool sits in the long leg
-(`runs/placement_by_data_flow.rst`), the core clock's skew fell from 109.5 to 50.3 ps at SS and the worst register
-clock pin from 67.4 to 56.2 ps at TT, the own IR script counts each load once and reads 1.4% or less, and the
-hand-off views are built by `make handoff` (`runs/closure.rst`, `runs/release_1_0.rst`). Every own script is seen
-to fail on bad inputs (`make selftest`). CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of commits
-e55bfb4, 4a01c33, c8314ad and the release commit ce18aa5 in 26, 23, 23 and 24 minutes.
-
-Open, each in `signoff/pending` with its figure, so the design is not signed off:
-
-- Setup at SS misses by 12.0 ps on 2 of 25,562 endpoints, from the miss queue's entry valid bits in the long leg to
-  the prefetch issue in the west leg. Repair met it on global-route estimates with 13.8 ps to spare.
-- One NAND2x1 input reads 321.6 ps of slew at SS against 320 ps, on a 63 um net across the west leg that no repair
-  buffered.
-- One M4 spacing miss between a VDD via landing and a pool place's clock leaf (sign-off's `routing` and two `drc`
-  markers), which the detailed router reported clean.
-- The routed ECO stage (`make eco`) that would repair such misses on the routed layout worked on run 6 but stopped
-  three times on run 9a on pins without access (DRT-1231), so `make signoff` judges the flow's layout
-  (`runs/closure.rst`).
+clock tree, global and detailed route to a routed GDS, and a routed ECO that repairs the last misses and routes only
+the nets that it changed and their neighbours' (`runs/closure.rst`, Run 10). Since run 6, the miss queue's pool sits
+in the long leg (`runs/placement_by_data_flow.rst`), the core clock's skew fell from 109.5 to 51.4 ps at SS and the
+worst register clock pin from 67.4 to 53.1 ps at TT, the own IR script counts each load once and reads 1.4% or less,
+and the hand-off views are built by `make handoff` from the ECO's layout. Every own script is seen to fail on bad
+inputs (`make selftest`). CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of commits e55bfb4, 4a01c33,
+c8314ad and ce18aa5 (release 1.0) in 26, 23, 23 and 24 minutes; CIRESULT.
 
 Known weaknesses: two mutants survive and are argued equivalent or protocol-violating in the sign-off report's notes
 (an inverted clock on an idle pool place, a second walk response for one request); review case M5 cannot occur in
@@ -77,26 +70,33 @@ the bench catches (`doc/design_review.rst`); the netlist reset simulation replac
 flops with a model that powers up to a random bit (its error branch is shown firing in the selftest); the MBIST load
 of the own IR script counts every clock gate open rather than the BIST run's activity; the lookup path spreads into
 the lower west leg, so 31 nets over 100 um join the two legs; the sign-off command's mutants check failed once in CI
-with an internal FileNotFoundError in an earlier session and has not recurred.
+with an internal FileNotFoundError in an earlier session and has not recurred. The routed ECO names one net of run
+9's layout, the pool clock leaf that sign-off found next to a VDD via (`scripts/eco.mk`), and stops if a changed
+flow no longer has it; its 2 um neighbour halo was set from run 9a's stops and tried on one layout only. The
+release's setup margin at SS is 13.5 ps and its hold margin at FF 7.9 ps.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run 9 at commit ce18aa5, built from an empty build folder by `make finish`, judged by
-`make signoff SIGNOFF_ARGS=--record` and by `signoff run signoff/tpf.toml --release`, and handed off by `make
-handoff` (commands, verdicts and every target's figure in `runs/release_1_0.rst`).
+Release 1.1 is the layout of run 10: run 9's layout, rebuilt from an empty build folder at commit e32e922 (identical
+to run 9's databases, byte for byte, through routing), repaired by `make eco` at 9fa42d8, with its figures recorded at
+9ee34b2. It is judged by `make signoff` and by `signoff run signoff/tpf.toml --release`, and handed off by `make
+handoff` (commands, verdicts and every target's figure in `runs/release_1_1.rst`).
 
-- Passed in sign-off: lock, design, bench, coverage, mutants, faults, gatesim, size, equiv, rtl, structure,
-  crossings, placement, macros, grid, power, ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and
-  goals.
-- Open and listed in `signoff/pending`: setup at SS (-12.0 ps, 2 endpoints), slew at SS (one pin at 321.6 ps), one
-  M4 spacing miss (`routing`, `drc`). The release is not signed off.
+- Sign-off: SIGNOFF PASS on tpf, 29 checks passed (lock, design, bench, coverage, mutants, faults, gatesim, size,
+  equiv, rtl, structure, crossings, placement, macros, grid, power, ir, lvs, drc, routing, electrical, slack,
+  corners, parasitics, clocks, sdc, constrained, exceptions, goals), none pending.
 - The project's own scripts on the release layout all pass: chains and lockups, scan shift (32 of 32), clock-tree
   skew and insertion at three corners, SLVT share, IR at 1.25 times both loads, utilization on the L, and the reset
   simulation on the RTL and the routed netlist.
-- Hand-off views: GDS, netlists with and without supplies, the LEF abstract of the L, Liberty models at SS and FF for
-  `func`, `shift` and `capture`, SPEF and the four modes' SDC (`doc/integration.rst`, Hand-off views).
+- Hand-off views of the ECO's layout: GDS, netlists with and without supplies, the LEF abstract of the L, Liberty
+  models at SS and FF for `func`, `shift` and `capture`, SPEF and the four modes' SDC (`doc/integration.rst`,
+  Hand-off views).
 - To rebuild: `make signoff` and `make handoff` from a clean checkout rebuild every result from committed files in
-  about two hours on six threads.
+  about two and a half hours on six threads.
+
+Release 1.0 (run 9, commit ce18aa5, `runs/release_1_0.rst`) was the flow's layout without the ECO, and was not signed
+off: setup at SS (-12.0 ps on 2 endpoints), one slew pin at SS (321.6 ps) and one M4 spacing miss stood in the
+pending list.
 
 ## Commands
 
@@ -104,9 +104,9 @@ handoff` (commands, verdicts and every target's figure in `runs/release_1_0.rst`
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement, flow checks, scan checks, the check scripts on bad inputs (quick set), early sign-off and floorplan targets |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS; each reruns only when the content of its inputs changes; a change to `design.json`, the RTL, the constraints, `flow/config.mk`, `floorplan.mk` or `route.mk` reruns them all, and one to `flow/clock_tree.mk` the flow from the clock tree |
-| `make eco` | the routed ECO of the final layout into `build/tpf/results/asap7/tpf/eco`: slow clock leaves split, slew and hold repaired, only the changed nets routed again (stops on DRT-1231 on run 9a, see `runs/closure.rst`) |
-| `make signoff` | the flow to GDS, then `signoff run signoff/tpf.toml` and the project's own scripts on the final layout; fails if any of them fails (`SIGNOFF_ARGS=--record` records the figures) |
-| `make handoff` | the hand-off views of the final layout into `build/tpf/handoff` (`doc/integration.rst`, Hand-off views); fails when a view is missing, empty or unreadable |
+| `make eco` | the routed ECO of the flow's final layout into `build/tpf/results/asap7/tpf/eco`: slow clock leaves split, slew, setup and hold repaired, and only the changed nets, the nets of cells within 2 um of a changed cell and the nets named in `scripts/eco.mk` routed again (`runs/closure.rst`, Run 10) |
+| `make signoff` | the flow to GDS and the routed ECO, then `signoff run signoff/tpf.toml -D results=build/tpf/results/asap7/tpf/eco` and the project's own scripts on the ECO's layout; fails if any of them fails (`SIGNOFF_ARGS=--record` records the figures) |
+| `make handoff` | the hand-off views of the ECO's layout into `build/tpf/handoff` (`doc/integration.rst`, Hand-off views); fails when a view is missing, empty or unreadable |
 | `make bench` | `signoff run signoff/tpf.toml --only lock,design,bench` |
 | `make placement-report` | long nets between the legs, placed setup at SS, the congestion estimate and the unit picture of the placed design |
 | `make scan-check`, `make scan-shift` | chain balance and lockups, and the scan shift simulation (placed design, or `SCAN_DB`) |
@@ -117,8 +117,9 @@ handoff` (commands, verdicts and every target's figure in `runs/release_1_0.rst`
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
 In run 9 the flow took about 15 minutes to the placed design (two global placements), then 5.5 minutes for the
-clock tree, 8 for global route, 38 for detailed route and 5 for the final report and GDS, on six threads. The
-sign-off command then took about 16 minutes, the own scripts about 10 and `make -j2 handoff` about 8.
+clock tree, 8 for global route, 38 for detailed route and 5 for the final report and GDS, on six threads. In run 10
+the routed ECO took 23 minutes (11 of them in detailed route), the sign-off command about 21, the own scripts about
+8 and `make -j2 handoff` about 8.
 
 ## Layout of the repository
 
@@ -132,7 +133,7 @@ sign-off command then took about 16 minutes, the own scripts about 10 and `make 
 | `flow/` | ORFS configuration and the block's Tcl: scan swap and stitching, floorplan, placement by data flow, clock tree, power grid, routed ECO |
 | `scripts/` | the project's own checks, the hand-off views and the CI steps |
 | `tests/cases/` | inputs written for the project's tests: the four-state reset simulation, the scan shift simulation, bad inputs for the check scripts, and the review cases that sign-off plants in copies (`faults/`) |
-| `signoff/` | sign-off configuration, the specification's locked limits, and the pending list |
+| `signoff/` | sign-off configuration and the specification's locked limits (a pending list stands here while an item is open) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), scan chains, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
