@@ -123,7 +123,7 @@ check expects the named run to fail on it.
        required SRAM figures). The bump grid starts 15 um in from the corner, which puts six whole pads of each rail
        over the L, and the core M5 straps stand 2.7 um apart.
      - first floorplan's static IR, sign-off IR, the own IR script, which fails when the solver's current differs
-       from its load by over 1%. Its 3.21% on run 6 counted every cell's power twice. On the release layout (run 9)
+       from its load by over 1%. Its 3.21% on run 6 counted every cell's power twice. On the release layouts (runs 9, 10)
        it read 1.31% on VDD and 1.41% on VSS against 3%, and sign-off 1.05% and 0.88% against 2.4%.
    * - L1
      - Counted handshake to handshake, a hit took 5 cycles, with no margin to the limit.

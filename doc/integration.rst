@@ -245,9 +245,10 @@ block has failed.
 Run on the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's gate simulation runs the bench's ``mbist`` test on the routed netlist of the release layout, run 9
-(commit ce18aa5). Sign-off writes that netlist from ``6_final.odb`` without the physical-only cells, and on run 9 it is
-the same file as the flow's ``6_final.v``. The test selects and starts BIST through the TAP with ``core_clk`` at
+Sign-off's gate simulation runs the bench's ``mbist`` test on the routed netlist of the release layout, run 10 (the
+routed ECO's layout, release 1.1). Sign-off writes that netlist from ``6_final.odb`` without the physical-only cells.
+The four logs of run 10 equal run 9's line for line, apart from their paths and run times, so the figures below hold
+for both. The test selects and starts BIST through the TAP with ``core_clk`` at
 1.205 ns and ``tap_tck`` at 20 ns, reads ``BIST_STATUS`` until done is 1, and starts it again. It then plants one SRAM
 fault at a time, twelve in all and one per macro, and runs BIST once for each.
 
@@ -256,7 +257,7 @@ fault at a time, twelve in all and one per macro, and runs BIST once for each.
    :widths: 40 60
 
    * - Figure
-     - Run 9 netlist
+     - Run 10 netlist
    * - starts simulated
      - three random (seeds 1, 2 and 3) and all ones, each ending in ``BENCH PASS``
    * - cycle count read from ``BIST_STATUS``
@@ -361,13 +362,14 @@ mean arrival of that clock at the block's registers. The chip must deliver its p
 Hand-off views
 --------------
 
-``make handoff`` builds the views of one layout from its results folder (``RESULTS``, the flow's own by default) into
-``build/tpf/handoff``, and nothing of it is committed. ``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_FEEDS`` can name
+``make handoff`` builds the views of one layout into ``build/tpf/handoff``, by default the routed ECO's
+(``build/tpf/results/asap7/tpf/eco``, which ``make eco`` writes from the flow's final layout), and nothing of it is
+committed. ``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_FEEDS`` can name
 another database, GDS or file of bump feed points. Every view is built again on each run, and
 ``scripts/handoff/check.py`` then fails the target if a view is missing, smaller than a whole one can be, unreadable or
-at odds with the netlist. The figures in this section are from run 9 (commit ce18aa5), the release layout, where the
-target took 7.7 minutes with ``-j2`` (two OpenROAD sessions of one thread each at a time) on a machine that was running
-the release sign-off beside it. Without ``-j2`` it took 11 minutes on run 6.
+at odds with the netlist. The figures in this section are from run 10 (commit 9411185), the release 1.1 layout, where
+the target took 6.5 minutes with ``-j2`` (two OpenROAD sessions of one thread each at a time). Without ``-j2`` it took
+11 minutes on run 6.
 
 .. list-table::
    :header-rows: 1
@@ -377,16 +379,16 @@ the release sign-off beside it. Without ``-j2`` it took 11 minutes on run 6.
      - Contents
      - Leaves out
    * - ``tpf.gds``
-     - the flow's GDS, copied, with the cell layouts merged in by the flow (107 MB)
+     - the ECO's GDS, copied, with the cell layouts merged in by the flow's GDS step (107 MB)
      - the SRAM layouts. The kit has none, so the twelve SRAM instances refer to empty cells named after their macros,
        which the memories' own layouts must replace
    * - ``tpf.v``
-     - netlist from ``write_verilog`` of the final database, physical-only cells removed (62,693 instances). It is
-       the same file as the flow's own ``6_final.v``.
+     - netlist from ``write_verilog`` of the final database, physical-only cells removed (62,703 instances). It is
+       the same file as the ECO's ``6_final.v``.
      - supplies, taps, decaps and fillers
    * - ``tpf_pg.v``
      - the same with ``VDD`` and ``VSS`` ports and supply pins (``-include_pwr_gnd``), and with every cell of the
-       layout (147,422 instances) for comparison with the GDS
+       layout (147,434 instances) for comparison with the GDS
      -
    * - ``tpf.lef``
      - abstract with the L, the signal pins, the supply landings on M9 and the obstructions
@@ -443,8 +445,8 @@ Parasitics
 The SPEF is extracted by OpenROAD's ``extract_parasitics`` with the platform's rules (``rcx_patterns.rules``) and the
 via resistances of its ``setRC.tcl``, as the flow's final report and sign-off extract. ASAP7's rules hold one corner,
 so one SPEF serves SS, TT and FF, with no minimum or maximum RC. Sign-off's three files are copies of one extraction
-made the same way. On run 9 the hand-off SPEF was equal, line for line after its date, to the flow's and to
-sign-off's.
+made the same way. On run 10 the hand-off SPEF was equal, line for line after its date, to the ECO's final SPEF and
+to sign-off's.
 
 Constraints
 ~~~~~~~~~~~
@@ -457,7 +459,7 @@ files source nothing and stay right at every corner, but they need the netlist, 
 inside the block. Times are in ps and loads in fF, the kit's Liberty units. The mbist file equals the func file, as the
 two modes set the same case values, and the shift file is 8 MB because its exceptions between clocks list every
 register data pin. Each written file is read on ``tpf.v`` in a fresh OpenROAD session, and any warning or error from
-``read_sdc`` onwards fails the target. On run 9 there was none. The logs of every session are kept in
+``read_sdc`` onwards fails the target. On run 10 there was none. The logs of every session are kept in
 ``build/tpf/handoff_work/logs``.
 
 Timing models
@@ -499,8 +501,8 @@ The model maker sets aside the SDC's derates, port delays, loads and source late
 variation and the chip must apply its own derates (sign-off's are 5%, and 10% on the SRAMs). Setup and hold are one
 value for each port and clock edge, the worst over the port's registers, and clock-to-output is a table over the load
 only. The SRAM Liberty of the kit is typical-only, so the SRAM paths inside the SS and FF models are at typical, and
-figures that rest on them are estimates. The clock trees appear as clock-tree-path arcs (``core_clk`` 358 to 450 ps at
-SS and 207 to 270 ps at FF on run 9). Power is not modelled, and the area is the sum of the cells.
+figures that rest on them are estimates. The clock trees appear as clock-tree-path arcs (``core_clk`` 357 to 450 ps at
+SS and 207 to 270 ps at FF on run 10). Power is not modelled, and the area is the sum of the cells.
 
 Checks
 ~~~~~~

@@ -652,7 +652,7 @@ rail to 3% under each of them:
   On the routed layout this gives the cells 29.4 mW, where the streaming bench run measures 16.1 mW.
 
 Both loads are taken at the typical corner with the placement's wire estimate, or with the SPEF when one is given. On
-the release layout (run 9) the MBIST load is the heavier, 63.6 mW against 54.3 mW, and the worst drop at 1.25 times
+the release layouts (runs 9 and 10) the MBIST load is the heavier, 63.6 mW against 54.3 mW, and the worst drop at 1.25 times
 is 1.31% on VDD (under the streaming load, between the regfile pairs) and 1.41% on VSS (under the MBIST load, at a pool
 place's clock gate in the long leg). Sign-off's own IR check, on the streaming workload with its own extraction, is separate
 and holds 2.4% at the load itself.

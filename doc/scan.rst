@@ -129,7 +129,8 @@ Cells off the chains
      - cleared by ``tap_trst_n`` even with ``tap_tck`` stopped, as 1149.1 requires. ``tap_tms`` high holds them in
        Test-Logic-Reset through shift and capture.
 
-The counts are those of run 9 (commit ce18aa5), 33 in all.
+The counts are those of run 10, the release 1.1 layout, 33 in all (the same as run 9's: the routed ECO changed no
+chain).
 
 No chain contains a synchronizer's first stage, so none can end on one.
 
@@ -164,7 +165,7 @@ The cells off the chains follow at the end.
      - inversions from ``scan_in`` to the element's input, modulo 2. For ``out`` this is the inversion of the whole
        chain.
 
-For example, chain 7 of the routed design of run 9 reads (columns aligned here)::
+For example, chain 7 of the routed design of run 10 reads (columns aligned here)::
 
    7  -    in      scan_in[7]                                        -                   -         0
    7  0    flop    u_stream_detector.candidate_page\[12\]$_DFF_P_    SDFHx1_ASAP7_75t_R  core_clk  0
@@ -215,7 +216,7 @@ database. Instance names are the netlist's, without the Verilog escape.
 that ``parity`` is called ``inverted``, and a ``note`` that gives a lockup's trees and a cell's reason to be off the
 chains. The cells off the chains follow at the end.
 
-On run 9 (commit ce18aa5) no chain passes an inverter, and the inversions equal the lengths.
+On run 10 no chain passes an inverter, and the inversions equal the lengths.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +265,8 @@ gets two tests. In the first, random bits must leave ``scan_out`` after exactly 
 and nothing known may leave it a cycle earlier. In the second, a constant load with one flipped bit in the middle of
 the chain must come out constant except for that bit, in its own cycle.
 
-The table gives the results on the routed design of run 9 (commit ce18aa5, ``SCAN_DB`` set to its ``6_final.odb``),
-from the ``make signoff`` of the release.
+The table gives the results on the routed design of run 10, the release 1.1 layout (``SCAN_DB`` set to the ECO's
+``6_final.odb``), from the ``make signoff`` of the release. The chain trace equals run 9's line for line.
 
 .. list-table::
    :header-rows: 1

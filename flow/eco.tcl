@@ -226,10 +226,10 @@ foreach id [dict keys $before] {
   }
 }
 # Neighbours
-# The detailed router chooses the access points of a row of abutting cells together. A new, resized or moved cell
-# can leave a neighbour's pin without an access point on a net whose wires were kept, and the router then stops
-# (DRT-1231, three times on run 9a, each on a cell near the ECO's buffers). Every net on a cell within the halo of a
-# changed cell, in its row and the rows above and below, is therefore routed again too.
+# The detailed router stopped three times on run 9a on a pin without an access point (DRT-1231), each time on
+# another pin. Our reading, not checked in the router's code, is that it chooses the access points of a row of
+# abutting cells together, so that a new, resized or moved cell can leave a neighbour's pin with none. Every net on a
+# cell within the halo of a changed cell, in its row and the rows above and below, is therefore routed again too.
 set dbu [$block getDbUnitsPerMicron]
 set halo_x [expr {round($::env(ECO_ACCESS_HALO_UM) * $dbu)}]
 set halo_y [expr {[[lindex [$block getRows] 0] getSite] eq "NULL" ? 0 : [[[lindex [$block getRows] 0] getSite] getHeight]}]

@@ -31,9 +31,10 @@ runs 8 to 10 reused the stages whose inputs had not changed.
      - Run 9a's placement; the ``test_mode`` net is repaired after the tree. The release 1.0 layout
        (``runs/release_1_0.rst``).
    * - 10
-     - 9fa42d8
-     - Run 9's layout, repaired by the routed ECO with the nets of neighbouring cells routed again. The release 1.1
-       layout (``runs/release_1_1.rst``).
+     - 9fa42d8, 9411185
+     - Run 9's layout, repaired by the routed ECO with the nets of neighbouring cells routed again: first in a copy
+       of run 9's build folder at 9fa42d8, then, as the release 1.1 layout, on run 9 rebuilt from an empty folder at
+       9411185, with the same result byte for byte (``runs/release_1_1.rst``).
 
 Clock tree
 ----------
@@ -149,8 +150,9 @@ incrementally on this layout.
 Run 10: the routed ECO on run 9
 -------------------------------
 
-The detailed router chooses the access points of a row of abutting cells together, so a buffer legalized into a row
-changes its neighbours' choice too, and a neighbour whose net kept its wires can then be left with none. The ECO now
+Our reading of run 9a's stops, not checked in the router's code: the detailed router chooses the access points of a
+row of abutting cells together, so a buffer legalized into a row changes its neighbours' choice too, and a neighbour
+whose net kept its wires can then be left with none. The ECO now
 routes again every net on a cell within 2 um of a new, resized or moved cell, in its row and the rows above and
 below. It also repairs setup (a 10 ps margin, as the flow's) and routes again, by name, the pool clock leaf that
 sign-off found 24 nm from the VDD via. Its log on run 9, which reads the final SPEF at each corner::
@@ -169,7 +171,12 @@ sign-off found 24 nm from the VDD via. Its log on run 9, which reads the final S
 
 The detailed router ran in the first session with no DRT-1231, and ended clean after six iterations (3,651, 186, 92,
 7, 7 and 0 markers) in 10.7 minutes at 16.0 GB; the whole ``make eco``, with the final report and the GDS, took 22.7
-minutes. The sign-off run of the result passed every check, and the four pending rows were removed. Which of the
+minutes. The sign-off run of the result passed every check, and the four pending rows were removed. One of the 735
+names in the list of changed nets was garbage: repair had removed a buffer, the snapshot knew instances by id and so
+never saw it as removed, and its deleted net was looked up as a freed object. On the rebuild from an empty folder the
+same lookup stopped the stage before routing. From commit 9411185 instances are known by name and nets by a checked
+id; that stage routed the 734 real nets to a database equal byte for byte to the first one (11.8 minutes of detailed
+route, 16.4 GB). Which of the
 rerouted neighbour nets the router would otherwise have stopped on is not known: the ECO was not run on run 9 without
 them, and run 9a, where it stopped, is another layout.
 

@@ -19,3 +19,4 @@ run 7: placement by data flow and balanced clock tree,route,0.007,0.000,-,0,0,-,
 run 8: wide clock leaves split,signoff,0.001,-,0.005,0,0,9969,closure.rst
 run 9a: leaf copies across macros (routed ECO failed DRT-1231),route,0.012,0.000,0.008,0,0,-,closure.rst
 run 9 (release 1.0),signoff,-0.012,-0.017,0.008,0,2,9979,release_1_0.rst
+run 10: routed ECO on run 9 (release 1.1),signoff,0.013,0.000,0.008,0,0,9980,release_1_1.rst

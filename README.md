@@ -9,7 +9,7 @@ at 830 MHz (1.205 ns) in an L-shaped outline.
 
 <img src="runs/tpf_routed.png" alt="Routed tpf" width="480">
 
-Release 1.1 layout (run 10, commit 9fa42d8 and its record at 9ee34b2), 230.85 x 153.9 um, drawn from its GDS by
+Release 1.1 layout (run 10, commit 9411185), 230.85 x 153.9 um, drawn from its GDS by
 `scripts/gds_picture.py` with signal layers M2 to M7 only. The eight cache macros stand along the south edge of the
 long leg's west part, the four stream regfiles in two mirrored pairs in the west leg, and the miss queue fills the
 long leg's east part. The notch at the northeast is empty. The placement by unit is in `runs/tpf_placed.png` and the
@@ -24,27 +24,27 @@ project's own scripts) and by `signoff run signoff/tpf.toml --release`.
 
 | target (the specification's limit) | measured | run, commit | where |
 |---|---|---|---|
-| `signoff run` in all four modes | SIGNOFF PASS on tpf, 29 checks, with `--record` and with `--release`; nothing pending | run 10, RELCOMMIT | `runs/release_1_1.rst` |
-| die area at most 35,528 um2, the outline fixed at RTL freeze | 35,528 um2 box, 24,869 um2 L | run 10, RELCOMMIT | sign-off `goals`, `placement` |
-| 830 MHz (1.205 ns) at SS, 0.63 V, 100 C, 5% OCV, 36 ps uncertainty, setup in every mode | +13.5 ps at SS in func, capture and mbist; +227 ps at TT, +306 ps at FF; shift +4.50 ns | run 10, RELCOMMIT | sign-off `slack` |
-| hold at SS, TT and FF in every mode | worst +7.9 ps (FF); +12.4 ps at SS (shift), +37.6 ps at SS in func | run 10, RELCOMMIT | sign-off `slack` |
-| register clock-pin slew at most 60 ps at TT | 53.1 ps, worst of 12,395 pins | run 10, RELCOMMIT | sign-off `clocks` |
-| slew at most 320 ps (Liberty) at SS, TT and FF | 288.7 ps at SS, 256.2 ps at TT, 254.4 ps at FF | run 10, RELCOMMIT | sign-off `electrical` |
-| `core_clk` skew at most 60 ps (the project's) and insertion at most 500 ps at SS, TT and FF | `core_clk` skew 51.4 ps at SS, 42.5 ps at TT, 42.0 ps at FF; insertion 370.0 to 421.4 ps at SS; `ring_clk` 3.7 ps, `tap_tck` 3.0 ps | run 10, RELCOMMIT | `make clock-check` |
-| hit latency at most 5 cycles | 4 | run 10, RELCOMMIT | bench, `max_hit_latency` |
-| at least 1,000 hit lookups per 1,000 cycles | 1,000 (strided), 1,000 (same page, random) | run 10, RELCOMMIT | bench |
-| MBIST within 4,000 core cycles, on the final netlist, started and read through the TAP | 2,562 cycles on the RTL and on the routed netlist, from three random starts and from all ones; a planted fault in each of the twelve macros fails exactly that macro's pass bit | run 10, RELCOMMIT | sign-off `gatesim`, `mbist` run |
-| about 50,000 cells | 55,366 synthesized (51,031 logic cells), 62,691 placed with taps, clock tree, hold and ECO buffers | run 10, RELCOMMIT | sign-off `size`, `placement` |
-| 52% starting utilization on the L | 52.3% placed, 56.3% routed, nothing in the notch | run 10, RELCOMMIT | `make utilization-check` |
-| SLVT at most 25% of cells | 0% | run 10, RELCOMMIT | `make slvt-check` |
-| 16 chains within 2% of the mean | 772 to 773 flops (mean 772.5), 12,360 scan flops, 33 cells off the chains | run 10, RELCOMMIT | `make scan-check` |
-| a DLLx1 lockup latch at every clock-tree crossing and nowhere else | 2 DLLx1 (core to ring, ring to TCK), both on chain 7 | run 10, RELCOMMIT | `make scan-check` |
-| scan shift through every chain | 32 of 32 shift runs pass on the routed netlist | run 10, RELCOMMIT | `make scan-shift` |
-| static IR within 3% per rail at 1.25 times the heavier of the streaming and BIST loads (the project's script) | 1.31% VDD (worst under the streaming load), 1.41% VSS (under the BIST load); the BIST load is the heavier, 63.6 mW against 54.3 mW | run 10, RELCOMMIT | `make ir-check` |
-| static IR within 2.4% at the simulated workload | 1.05% VDD, 0.88% VSS | run 10, RELCOMMIT | sign-off `ir` |
-| no control output unknown after reset, TCK stopped too | 75 of 75 checks on the RTL, 76 of 76 on the routed netlist | run 10, RELCOMMIT | `make reset-check`, `make reset-check-netlist` |
-| DRC and LVS | 0 judged markers (136,882 markers in the rules that stock blocks break too are not judged); router rules clean; LVS clean (0 shorts, 0 opens) | run 10, RELCOMMIT | sign-off `drc`, `routing`, `lvs` |
-| bench, coverage 90%, mutants 85% of 30 and 70% of 20, review cases planted in copies | all twelve runs pass; 99.2% lines, 95.3% branches; 29 of 30 and 19 of 20; 16 of 16 review cases caught | run 10, RELCOMMIT | sign-off `bench`, `coverage`, `mutants`, `faults` |
+| `signoff run` in all four modes | SIGNOFF PASS on tpf: 29 checks in `make signoff SIGNOFF_ARGS=--record`, 30 with the record check in `--release`; nothing pending | run 10, 9411185 | `runs/release_1_1.rst` |
+| die area at most 35,528 um2, the outline fixed at RTL freeze | 35,528 um2 box, 24,869 um2 L | run 10, 9411185 | sign-off `goals`, `placement` |
+| 830 MHz (1.205 ns) at SS, 0.63 V, 100 C, 5% OCV, 36 ps uncertainty, setup in every mode | +13.5 ps at SS in func, capture and mbist; +227 ps at TT, +306 ps at FF; shift +4.50 ns | run 10, 9411185 | sign-off `slack` |
+| hold at SS, TT and FF in every mode | worst +7.9 ps (FF); +12.4 ps at SS (shift), +37.6 ps at SS in func | run 10, 9411185 | sign-off `slack` |
+| register clock-pin slew at most 60 ps at TT | 53.1 ps, worst of 12,395 pins | run 10, 9411185 | sign-off `clocks` |
+| slew at most 320 ps (Liberty) at SS, TT and FF | 288.7 ps at SS, 256.2 ps at TT, 254.4 ps at FF | run 10, 9411185 | sign-off `electrical` |
+| `core_clk` skew at most 60 ps (the project's) and insertion at most 500 ps at SS, TT and FF | `core_clk` skew 51.4 ps at SS, 42.5 ps at TT, 42.0 ps at FF; insertion 370.0 to 421.4 ps at SS; `ring_clk` 3.7 ps, `tap_tck` 3.0 ps | run 10, 9411185 | `make clock-check` |
+| hit latency at most 5 cycles | 4 | run 10, 9411185 | bench, `max_hit_latency` |
+| at least 1,000 hit lookups per 1,000 cycles | 1,000 (strided), 1,000 (same page, random) | run 10, 9411185 | bench |
+| MBIST within 4,000 core cycles, on the final netlist, started and read through the TAP | 2,562 cycles on the RTL and on the routed netlist, from three random starts and from all ones; a planted fault in each of the twelve macros fails exactly that macro's pass bit | run 10, 9411185 | sign-off `gatesim`, `mbist` run |
+| about 50,000 cells | 55,366 synthesized (51,031 logic cells), 62,691 placed with taps, clock tree, hold and ECO buffers | run 10, 9411185 | sign-off `size`, `placement` |
+| 52% starting utilization on the L | 52.3% placed, 56.3% routed, nothing in the notch | run 10, 9411185 | `make utilization-check` |
+| SLVT at most 25% of cells | 0% | run 10, 9411185 | `make slvt-check` |
+| 16 chains within 2% of the mean | 772 to 773 flops (mean 772.5), 12,360 scan flops, 33 cells off the chains | run 10, 9411185 | `make scan-check` |
+| a DLLx1 lockup latch at every clock-tree crossing and nowhere else | 2 DLLx1 (core to ring, ring to TCK), both on chain 7 | run 10, 9411185 | `make scan-check` |
+| scan shift through every chain | 32 of 32 shift runs pass on the routed netlist | run 10, 9411185 | `make scan-shift` |
+| static IR within 3% per rail at 1.25 times the heavier of the streaming and BIST loads (the project's script) | 1.31% VDD (worst under the streaming load), 1.41% VSS (under the BIST load); the BIST load is the heavier, 63.6 mW against 54.3 mW | run 10, 9411185 | `make ir-check` |
+| static IR within 2.4% at the simulated workload | 1.05% VDD, 0.88% VSS | run 10, 9411185 | sign-off `ir` |
+| no control output unknown after reset, TCK stopped too | 75 of 75 checks on the RTL, 76 of 76 on the routed netlist | run 10, 9411185 | `make reset-check`, `make reset-check-netlist` |
+| DRC and LVS | 0 judged markers (136,882 markers in the rules that stock blocks break too are not judged); router rules clean; LVS clean (0 shorts, 0 opens) | run 10, 9411185 | sign-off `drc`, `routing`, `lvs` |
+| bench, coverage 90%, mutants 85% of 30 and 70% of 20, review cases planted in copies | all twelve runs pass; 99.2% lines, 95.3% branches; 29 of 30 and 19 of 20; 16 of 16 review cases caught | run 10, 9411185 | sign-off `bench`, `coverage`, `mutants`, `faults` |
 
 ## Status
 
@@ -61,7 +61,7 @@ in the long leg (`runs/placement_by_data_flow.rst`), the core clock's skew fell 
 worst register clock pin from 67.4 to 53.1 ps at TT, the own IR script counts each load once and reads 1.4% or less,
 and the hand-off views are built by `make handoff` from the ECO's layout. Every own script is seen to fail on bad
 inputs (`make selftest`). CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of commits e55bfb4, 4a01c33,
-c8314ad and ce18aa5 (release 1.0) in 26, 23, 23 and 24 minutes; CIRESULT.
+c8314ad and ce18aa5 (release 1.0) in 26, 23, 23 and 24 minutes, and on 9411185 (release 1.1) in 23 minutes.
 
 Known weaknesses: two mutants survive and are argued equivalent or protocol-violating in the sign-off report's notes
 (an inverted clock on an idle pool place, a second walk response for one request); review case M5 cannot occur in
@@ -77,14 +77,15 @@ release's setup margin at SS is 13.5 ps and its hold margin at FF 7.9 ps.
 
 ## Release 1.1
 
-Release 1.1 is the layout of run 10: run 9's layout, rebuilt from an empty build folder at commit e32e922 (identical
-to run 9's databases, byte for byte, through routing), repaired by `make eco` at 9fa42d8, with its figures recorded at
-9ee34b2. It is judged by `make signoff` and by `signoff run signoff/tpf.toml --release`, and handed off by `make
-handoff` (commands, verdicts and every target's figure in `runs/release_1_1.rst`).
+Release 1.1 is the layout of run 10: run 9's layout, rebuilt from an empty build folder at commit e32e922 (its
+databases and netlist equal to run 9's byte for byte), repaired by `make eco` at commit 9411185, with its figures
+recorded in `runs/signoff.csv`. It is judged by `make signoff` and by `signoff run signoff/tpf.toml --release`, and
+handed off by `make handoff` (commands, verdicts and every target's figure in `runs/release_1_1.rst`).
 
-- Sign-off: SIGNOFF PASS on tpf, 29 checks passed (lock, design, bench, coverage, mutants, faults, gatesim, size,
-  equiv, rtl, structure, crossings, placement, macros, grid, power, ir, lvs, drc, routing, electrical, slack,
-  corners, parasitics, clocks, sdc, constrained, exceptions, goals), none pending.
+- Sign-off: SIGNOFF PASS on tpf, 29 checks passed in `make signoff` and 30 with the record check in the release run
+  (lock, design, bench, coverage, mutants, faults, gatesim, size, equiv, rtl, structure, crossings, placement,
+  macros, grid, power, ir, lvs, drc, routing, electrical, slack, corners, parasitics, clocks, sdc, constrained,
+  exceptions, goals), none pending.
 - The project's own scripts on the release layout all pass: chains and lockups, scan shift (32 of 32), clock-tree
   skew and insertion at three corners, SLVT share, IR at 1.25 times both loads, utilization on the L, and the reset
   simulation on the RTL and the routed netlist.
