@@ -80,8 +80,10 @@ Its record check passed 20 of 20 items against the committed figures.
      - 0 router-rule violations, 0 opens of 63,498 signal nets, 0 shorts
    * - drc
      - pass
-     - no marker in a judged rule; 136,882 markers in the 18 rules that stock blocks break too are not judged (77 of
-       384 windows)
+     - no marker in a judged rule in the 77 of 384 windows that the deck ran on; 136,882 markers in the 18 rules that
+       stock blocks break too are not judged. Two further draws, ``signoff run ... --only drc --seed 2`` and
+       ``--seed 3`` (7.4 minutes each), passed too (139,456 and 134,113 unjudged markers). The other windows were
+       not run.
    * - clocks
      - pass
      - worst register clock pin 53.1 ps at TT (0 of 12,395 over 60 ps); port skew 31.4 ps at SS against 60.25 ps

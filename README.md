@@ -43,7 +43,7 @@ project's own scripts) and by `signoff run signoff/tpf.toml --release`.
 | static IR within 3% per rail at 1.25 times the heavier of the streaming and BIST loads (the project's script) | 1.31% VDD (worst under the streaming load), 1.41% VSS (under the BIST load); the BIST load is the heavier, 63.6 mW against 54.3 mW | run 10, 9411185 | `make ir-check` |
 | static IR within 2.4% at the simulated workload | 1.05% VDD, 0.88% VSS | run 10, 9411185 | sign-off `ir` |
 | no control output unknown after reset, TCK stopped too | 75 of 75 checks on the RTL, 76 of 76 on the routed netlist | run 10, 9411185 | `make reset-check`, `make reset-check-netlist` |
-| DRC and LVS | 0 judged markers (136,882 markers in the rules that stock blocks break too are not judged); router rules clean; LVS clean (0 shorts, 0 opens) | run 10, 9411185 | sign-off `drc`, `routing`, `lvs` |
+| DRC and LVS | 0 judged markers in the 77 of 384 windows that the deck ran on, and in two further draws of 77 (`--only drc --seed 2`, `--seed 3`); markers in the rules that stock blocks break too (136,882 in the first draw) are not judged; router rules clean over the whole die; LVS clean (0 shorts, 0 opens) | run 10, 9411185 | sign-off `drc`, `routing`, `lvs` |
 | bench, coverage 90%, mutants 85% of 30 and 70% of 20, review cases planted in copies | all twelve runs pass; 99.2% lines, 95.3% branches; 29 of 30 and 19 of 20; 16 of 16 review cases caught | run 10, 9411185 | sign-off `bench`, `coverage`, `mutants`, `faults` |
 
 ## Status
