@@ -18,8 +18,8 @@ Commands, in the clone::
     make -j2 handoff
 
 The sign-off command refuses ``--record`` together with ``--release``. The figures were first recorded at commit
-9ee34b2, by ``make signoff SIGNOFF_ARGS=--record`` in a copy of run 9's build folder, where the ECO (its code then
-differing only in how it named the changed nets, see below) gave a final database and netlist equal byte for byte to
+9ee34b2, by ``make signoff SIGNOFF_ARGS=--record`` in a copy of run 9's build folder, where the ECO of commit 9fa42d8
+(differing from 9411185 only in how it found the changed nets, see below) gave a final database and netlist equal byte for byte to
 this clone's. The clone's own ``--record`` run rewrote ``runs/signoff.csv`` with the same figures, and the release run
 compared its figures with that committed record.
 
@@ -44,8 +44,8 @@ The detailed router routed the 734 nets in the first session, with no DRT-1231, 
 7 and 0 markers; 11.8 minutes, 16.4 GB), and ``make eco`` took 24.6 minutes with the final report and the GDS. The
 first rebuild had stopped before routing, on a garbled name in the list of changed nets: repair had removed a buffer,
 and the snapshot, which knew instances by id, looked its deleted net up as a freed object. Instances are now known by
-name and nets by a checked id (commit 9411185). The copy at 9ee34b2 had written that garbage name into its list and
-routed the same 734 real nets, to the same layout.
+name and nets by a checked id (commit 9411185). The ECO of 9fa42d8 in the copy of run 9's build folder had written that
+garbage name into its list and routed the same 734 real nets, to the same layout.
 
 Verdicts
 --------
