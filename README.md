@@ -61,7 +61,7 @@ in the long leg (`runs/placement_by_data_flow.rst`), the core clock's skew fell 
 worst register clock pin from 67.4 to 53.1 ps at TT, the own IR script counts each load once and reads 1.4% or less,
 and the hand-off views are built by `make handoff` from the ECO's layout. Every own script is seen to fail on bad
 inputs (`make selftest`). CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of commits e55bfb4, 4a01c33,
-c8314ad and ce18aa5 (release 1.0) in 26, 23, 23 and 24 minutes, and on 9411185 (release 1.1) in 23 minutes.
+c8314ad and ce18aa5 (release 1.0) in 26, 23, 23 and 24 minutes, and on 9411185 (release 1.1) and f9f7672 in 23 and 26 minutes.
 
 Known weaknesses: two mutants survive and are argued equivalent or protocol-violating in the sign-off report's notes
 (an inverted clock on an idle pool place, a second walk response for one request); review case M5 cannot occur in
