@@ -33,38 +33,62 @@ define refresh_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMPS)/synth.hash: FORCE
-	$(call refresh_hash,$(SYNTH_INPUTS))
+# The stages of one product's flow
+# $(1) is the stamp folder, $(2) the flow command, $(3) the synthesis inputs and $(4) the scripts that only this
+# product's settings make the flow read, hashed with the floorplan, placement and clock tree stages. Release 1.1
+# builds with the stamps below; the 900 MHz grade (scripts/tpf_900.mk) builds with its own.
+define flow_stages
+$(1)/synth.hash: FORCE
+	$$(call refresh_hash,$(3))
 
-$(STAMPS)/floorplan.hash: FORCE
-	$(call refresh_hash,$(FLOORPLAN_INPUTS))
+$(1)/floorplan.hash: FORCE
+	$$(call refresh_hash,$$(FLOORPLAN_INPUTS) $(4))
 
-$(STAMPS)/place.hash: FORCE
-	$(call refresh_hash,$(PLACE_INPUTS))
+$(1)/place.hash: FORCE
+	$$(call refresh_hash,$$(PLACE_INPUTS) $(4))
 
-$(STAMPS)/cts.hash: FORCE
-	$(call refresh_hash,$(CTS_INPUTS))
+$(1)/cts.hash: FORCE
+	$$(call refresh_hash,$$(CTS_INPUTS) $(4))
 
-$(STAMPS)/route.hash: FORCE
-	$(call refresh_hash,$(ROUTE_INPUTS))
+$(1)/route.hash: FORCE
+	$$(call refresh_hash,$$(ROUTE_INPUTS))
 
-$(STAMPS)/finish.hash: FORCE
-	$(call refresh_hash,$(FINISH_INPUTS))
+$(1)/finish.hash: FORCE
+	$$(call refresh_hash,$$(FINISH_INPUTS))
 
-$(STAMPS)/synth.done: $(STAMPS)/synth.hash
-	$(ORFS) clean_synth
-	$(ORFS) synth
-	touch $@
+$(1)/synth.done: $(1)/synth.hash
+	$(2) clean_synth
+	$(2) synth
+	touch $$@
 
-$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.hash
-	$(ORFS) clean_floorplan
-	$(ORFS) do-floorplan
-	touch $@
+$(1)/floorplan.done: $(1)/synth.done $(1)/floorplan.hash
+	$(2) clean_floorplan
+	$(2) do-floorplan
+	touch $$@
 
-$(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.hash
-	$(ORFS) clean_place
-	$(ORFS) do-place
-	touch $@
+$(1)/place.done: $(1)/floorplan.done $(1)/place.hash
+	$(2) clean_place
+	$(2) do-place
+	touch $$@
+
+$(1)/cts.done: $(1)/place.done $(1)/cts.hash
+	$(2) clean_cts
+	$(2) do-cts
+	touch $$@
+
+$(1)/route.done: $(1)/cts.done $(1)/route.hash
+	$(2) clean_route
+	$(2) do-route
+	touch $$@
+
+$(1)/finish.done: $(1)/route.done $(1)/finish.hash
+	$(2) clean_finish
+	$(2) do-finish
+	$(2) do-gds
+	touch $$@
+endef
+
+$(eval $(call flow_stages,$(STAMPS),$(ORFS),$(SYNTH_INPUTS)))
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -72,22 +96,6 @@ place: $(STAMPS)/place.done
 
 # Clock tree, routing and GDS
 .PHONY: cts route finish
-$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
-	$(ORFS) clean_cts
-	$(ORFS) do-cts
-	touch $@
-
-$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.hash
-	$(ORFS) clean_route
-	$(ORFS) do-route
-	touch $@
-
-$(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.hash
-	$(ORFS) clean_finish
-	$(ORFS) do-finish
-	$(ORFS) do-gds
-	touch $@
-
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 finish: $(STAMPS)/finish.done
@@ -98,9 +106,16 @@ include scripts/eco.mk
 # Walk response ECO of release 1.2
 include scripts/walk_error.mk
 
+# 900 MHz grade
+include scripts/tpf_900.mk
+
 # Clock tree and threshold voltage figures
 # Measured on the final layout, or on another database given as CLOCK_DB (4_cts.odb, for example). Its SPEF is
 # used when one lies beside it.
+# CHECK_ORFS and CHECK_OUT give another product's flow settings and output folder (the 900 MHz grade's, in
+# scripts/tpf_900.mk).
+CHECK_ORFS ?= $(ORFS)
+CHECK_OUT ?= $(BUILD)
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DB)).spef)
 CLOCK_CORNERS := slow fast typical
@@ -111,8 +126,8 @@ clock-check:
 	@set -o pipefail; status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_CHECK_DB=$(abspath $(CLOCK_DB)) CLOCK_CHECK_SPEF=$(abspath $(CLOCK_SPEF)) CLOCK_CHECK_CORNER=$$corner \
-	    CLOCK_CHECK_OUT=$(abspath $(BUILD)/clock_tree) \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_check.tcl RUN_LOG_NAME_STEM=clock_tree_$$corner \
+	    CLOCK_CHECK_OUT=$(abspath $(CHECK_OUT)/clock_tree) \
+	    $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_check.tcl RUN_LOG_NAME_STEM=clock_tree_$$corner \
 	    | grep -E '^(PASS|FAIL|  |clock_tree_check|Error)' || status=1; \
 	done; \
 	exit $$status
@@ -137,11 +152,12 @@ placement-report: $(STAMPS)/place.done
 
 # Scan chains
 # Traced from the placed database, or from another one given as SCAN_DB (the final layout, for example).
-SCAN := $(BUILD)/scan
+SCAN := $(CHECK_OUT)/scan
 SCAN_DB ?= $(RESULTS)/3_place.odb
+SCAN_BUILT ?= $(STAMPS)/place.done
 
 .PHONY: scan-check scan-shift
-scan-check: $(STAMPS)/place.done
+scan-check: $(SCAN_BUILT)
 	SCAN_DB=$(SCAN_DB) SCAN_DIR=$(SCAN) openroad -no_init -exit scripts/scan_chains.tcl
 	$(PYTHON) scripts/scan_chains.py $(SCAN)/scan_chains.tsv $(SCAN)/tpf.v
 
@@ -153,6 +169,7 @@ scan-shift: scan-check
 IR_DB ?= $(RESULTS)/6_final.odb
 IR_SPEF ?= $(RESULTS)/6_final.spef
 IR_ACTIVITY ?= $(BUILD)/signoff/activity/activity.tcl
+IR_CORE_PERIOD ?= 1205
 PLACED_DB ?= $(RESULTS)/3_place.odb
 FINAL_DB ?= $(RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
@@ -160,8 +177,8 @@ FINAL_NETLIST ?= $(RESULTS)/6_final.v
 .PHONY: ir-check utilization-check reset-check reset-check-netlist
 ir-check:
 	IR_DATABASE=$(abspath $(IR_DB)) IR_SOURCES=$(CURDIR)/signoff/tpf_common.toml IR_ACTIVITY=$(abspath $(IR_ACTIVITY)) \
-	  IR_SPEF=$(abspath $(IR_SPEF)) IR_FOLDER=$(abspath $(BUILD)/ir) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_check
+	  IR_SPEF=$(abspath $(IR_SPEF)) IR_FOLDER=$(abspath $(CHECK_OUT)/ir) IR_CORE_PERIOD=$(IR_CORE_PERIOD) \
+	  $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_check
 
 # The L's utilization is a target of the placed design (52% at the start); the final figure is printed beside it.
 utilization-check:
@@ -171,10 +188,10 @@ utilization-check:
 RESET_DESIGN ?= design.json
 
 reset-check:
-	$(PYTHON) scripts/reset_xcheck.py --design $(RESET_DESIGN) --out $(BUILD)/reset_xcheck
+	$(PYTHON) scripts/reset_xcheck.py --design $(RESET_DESIGN) --out $(CHECK_OUT)/reset_xcheck
 
 reset-check-netlist:
-	$(PYTHON) scripts/reset_xcheck.py --design $(RESET_DESIGN) --netlist $(FINAL_NETLIST) --out $(BUILD)/reset_xcheck_netlist
+	$(PYTHON) scripts/reset_xcheck.py --design $(RESET_DESIGN) --netlist $(FINAL_NETLIST) --out $(CHECK_OUT)/reset_xcheck_netlist
 
 # Check scripts on bad inputs
 .PHONY: selftest selftest-quick
@@ -185,8 +202,10 @@ selftest: $(STAMPS)/cts.done
 	PLACED_DB=$(PLACED_DB) CTS_DB=$(RESULTS)/4_cts.odb scripts/selftest.sh
 
 # Sign-off
-# Rebuilds release 1.1's layout to GDS with its routed ECO (scripts/eco.mk), and the walk response ECO on top of it
-# (scripts/walk_error.mk). The sign-off command judges both layouts, each with its own configuration, and the
+# make signoff judges both products: the 830 MHz pair (signoff-830) and the 900 MHz grade (signoff-900, in
+# scripts/tpf_900.mk). With make -j2 the two build side by side.
+# signoff-830 rebuilds release 1.1's layout to GDS with its routed ECO (scripts/eco.mk), and the walk response ECO on
+# top of it (scripts/walk_error.mk). The sign-off command judges both layouts, each with its own configuration, and the
 # project's own scripts then judge the walk response ECO's layout, the one handed off. Every step runs, and the
 # target fails if any of them failed. The placed utilization is read from the flow's placed database.
 # The paths are absolute, since a variable given on make's command line reaches the flow's own make too, which runs
@@ -201,8 +220,10 @@ SIGNOFF_LAYOUT := SCAN_DB=$(WALK_ERROR_FINAL).odb CLOCK_DB=$(WALK_ERROR_FINAL).o
 # its own log, which is printed when both have ended.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
-signoff: $(STAMPS)/eco.done $(STAMPS)/walk_error.done
+.PHONY: signoff signoff-830
+signoff: signoff-830 signoff-900
+
+signoff-830: $(STAMPS)/eco.done $(STAMPS)/walk_error.done
 	@set -o pipefail; status=0; \
 	signoff run signoff/tpf.toml -D results=$(ECO_RESULTS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	  > $(BUILD)/signoff.log 2>&1 & released=$$!; \

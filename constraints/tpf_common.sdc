@@ -9,13 +9,27 @@ switch $mode {
   default { error "unknown mode $mode" }
 }
 
+# Core clock period
+# One value for each product: 1205 ps for release 1.2 at 830 MHz, 1111 ps for the 900 MHz grade. The sign-off
+# configuration of a product sets TPF_CORE_PERIOD in its mode tables, and the grade's flow settings export it.
+if {[info exists ::TPF_CORE_PERIOD]} {
+  set core_period $::TPF_CORE_PERIOD
+} elseif {[info exists ::env(TPF_CORE_PERIOD)]} {
+  set core_period $::env(TPF_CORE_PERIOD)
+} else {
+  set core_period 1205
+}
+if {![string is integer -strict $core_period] || $core_period <= 0} {
+  error "TPF_CORE_PERIOD must be a whole number of ps, not '$core_period'"
+}
+
 # Clocks
 if {$mode eq "shift"} {
   create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
   create_clock -name ring_clk -period 10000 -waveform {0 5000} [get_ports ring_clk]
   create_clock -name tap_tck -period 10000 -waveform {0 5000} [get_ports tap_tck]
 } else {
-  create_clock -name core_clk -period 1205 [get_ports core_clk]
+  create_clock -name core_clk -period $core_period [get_ports core_clk]
   create_clock -name ring_clk -period 8000 [get_ports ring_clk]
   create_clock -name tap_tck -period 20000 [get_ports tap_tck]
 }
@@ -117,13 +131,13 @@ if {$mode ne "shift"} {
 # Resets
 # The three reset ports are asynchronous. Each is bounded to one core_clk period, so that a release reaches its synchronizer and the asynchronously reset TAP registers within a cycle, and its hold check is dropped because the release has no phase relation to any clock.
 if {$test_mode_value} {
-  set_max_delay 1205 -ignore_clock_latency -from [get_ports tap_trst_n]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports tap_trst_n]
   # In test mode the core and ring reset synchronizers are bypassed, so these resets reach every register and the
   # ports that they gate. The tester changes them only while every clock is stopped, and waits one shift period
   # before the next edge.
   set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 } else {
-  set_max_delay 1205 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n tap_trst_n}]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n tap_trst_n}]
 }
 # Asynchronous release, see the bound above.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n tap_trst_n}]
@@ -131,23 +145,23 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n tap_trst_n}]
 # Clock-domain crossings
 if {$mode ne "shift"} {
   # Ring requests, the core reset and the ring data that they qualify cross between unrelated clocks through synchronizers. The bound of one core_clk period keeps the qualified data ahead of its synchronized request.
-  set_max_delay 1205 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
   # Unrelated clocks, bounded above.
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
   # Acknowledge, read data and the core reset state cross into the ring domain the same way.
-  set_max_delay 1205 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
   # Unrelated clocks, bounded above.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
   # BIST select and start cross from TCK into the core through synchronizers.
-  set_max_delay 1205 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks core_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks core_clk]
   # Unrelated clocks, bounded above.
   set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]
   # BIST done crosses into TCK through a synchronizer, and the pass bits and cycle count cross as data that done qualifies.
-  set_max_delay 1205 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tap_tck]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tap_tck]
   # Unrelated clocks, bounded above.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tap_tck]
   # The only ring-to-TCK path is the scan chain through its lockup latch, which moves data only in shift mode, where the two clocks are timed together.
-  set_max_delay 1205 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks tap_tck]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks tap_tck]
   # Unrelated clocks, bounded above.
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tap_tck]
 } else {

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases through
 findings (R1 to R11) and the lesser ones (L1 to L11), then three cases found afterwards by working the plan's own rules
 (P1 to P3), the six counterexamples that the Murphi models gave against the first rules (M1 to M6), and one weakness
 found by the testbench (W1). The first functional change after release 1.1 adds the case that it fixes (S1) and the
-five findings of its own review (E1 to E5). Each row gives the failing case, the fix or the reason for none, and the
+five findings of its own review (E1 to E5), and the plan of the 900 MHz grade the five findings of its review (G1 to
+G5). Each row gives the failing case, the fix or the reason for none, and the
 run or check that covers it. In the model cases, cycles count from the first event. Where a rule can be taken out of a copy of the RTL,
 the copy is a sign-off fault (a patch in ``tests/cases/faults``), named in the last column, and sign-off's ``faults``
 check expects the named run to fail on it.
@@ -336,3 +337,53 @@ check expects the named run to fail on it.
        their footprint (a threshold-voltage swap). The ECO stops if a cell of the layout moved.
      - the ``frozen`` check of the ECO's configuration, whose exceptions name only the new flop and the twelve gates
        that the patch removes, and the ``cells_moved`` and ``cells_removed`` goals
+   * - G1
+     - The routing gate was taken from the layout after its ECO. Run 9 placed at +79.5 ps at SS, read +13.8 ps on the
+       global-route estimates and signed off at -12.0 ps, and only its routed ECO reached +13.5 ps. A grade placed at
+       +80 ps at 1.111 ns would route near -12 ps.
+     - high
+     - Each idea is judged at global route after repair. Detailed routing starts only with at least +26 ps on the
+       global-route estimates at SS and no overflow, and a placement below about +92 ps at SS does not go on to the
+       clock tree (Design plan, Speed grade).
+     - the grade's runs in ``runs/speed_grade_900.rst``, each with its placed and global-route figures against the
+       two gates
+   * - G2
+     - The 830 MHz period sat in shared settings: ``constraints/tpf_common.sdc`` created ``core_clk`` at 1205 ps and
+       bounded seven reset and crossing paths at 1205 ps, the shared sign-off settings held the mode tables, the
+       hand-off check expected 1205 ps and the IR script held the 830 MHz SRAM figures. The grade's crossing bounds
+       would have stayed one 830 MHz period with no check to notice.
+     - high
+     - One period variable, ``TPF_CORE_PERIOD``, 1205 ps unless a product sets it, read by the clock and every
+       one-period bound; each configuration's mode tables, the grade's design description and flow settings, the
+       hand-off check and the IR script take it from the product's settings.
+     - ``make period-check`` (``scripts/period_check.py``) on the grade's settings, design description and every
+       constraints file that its flow wrote, in CI; the self-test holds it to fail on release 1.2's constraints; the
+       ``sdc`` check of all three configurations
+   * - G3
+     - ``flow/pins.tcl`` spread the 156 west pins from the cache row's top and the 155 walk pins from its east end, so
+       moving the cache macros would move them, and ``frozen`` pins would fail only at sign-off after a full route.
+     - high
+     - The grade gives both spans as release 1.2's fixed values, and its floorplan compares every pin with release
+       1.2's pin table (``flow/tpf_pins.tsv``) and stops on a difference, before placement. ``make
+       pin-reference-check`` holds the table to release 1.2's final database.
+     - the grade's floorplan log (``pin_check``), the self-test's moved-pin case, ``make pin-reference-check`` and the
+       ``frozen`` check of ``signoff/tpf_900.toml``
+   * - G4
+     - The locked bench holds a hit to exactly 4 cycles with ``rsp_ready`` high, an idle invalidation to an
+       acknowledge after exactly 265 cycles and BIST to 2,560 to 2,576 cycles, so a fifth lookup stage fails three
+       runs.
+     - medium
+     - An RTL patch for the grade may only move logic across existing registers, duplicate registers or decide a
+       cycle earlier; a class that needs another stage stays a listed miss. No RTL patch is planned (Design plan,
+       Speed grade).
+     - the locked bench with the walk response ECO's bench patch on the grade's copy (``make grade-bench``)
+   * - G5
+     - Both routed ECOs read ``ECO_ACCESS_PINS``, so the pins given to the walk response ECO would reroute two nets
+       of release 1.1's layout in one make; and at 1.6 times release 1.2's clean-checkout times, three layouts with
+       their sign-off, scripts and hand-off run well past six hours.
+     - medium
+     - Each routed ECO reads its own list (``TPF_ECO_ACCESS_PINS``, ``WALK_ERROR_ACCESS_PINS``,
+       ``GRADE_ECO_ACCESS_PINS``), and a clean make gives none and retries. Each product has its own target from a
+       clean checkout (``make -j2 release-830``, ``make -j2 release-900``), and the release may be recorded from the
+       two at one commit.
+     - the release record's commands and times

@@ -874,3 +874,117 @@ The ECO runs in three steps (``scripts/walk_error.mk``):
 
 The sign-off command's ``equiv`` check then proves the routed netlist against the patched synthesis, and ``frozen``
 holds ports, pins, pin order, outline, placement and clock tree to release 1.1's.
+
+Speed grade
+-----------
+
+The 900 MHz grade is a second product beside release 1.2: the same function (release 1.2's RTL, that is the released
+``rtl/`` with the walk response ECO's patch), the same outline, ports, pins and pin order, and ``core_clk`` at
+1.111 ns in ``func``, ``capture`` and ``mbist``. Its limits are the specification's for the grade,
+``signoff/tpf_900.limits.toml``: release 1.2's with the core period changed, and the port budgets, uncertainty, OCV,
+slew, IR and every other bar kept in absolute time. Chip integration places it where release 1.2 sits. Macro and cell
+placement, the clock tree, scan order and routing are the grade's own, from a full run of the same flow.
+
+One period for each product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core period is one value for each product: ``TPF_CORE_PERIOD`` in ps, 1205 unless a product sets it.
+``constraints/tpf_common.sdc`` reads it for ``create_clock`` and for the seven one-period bounds on the resets and the
+crossings. Each sign-off configuration sets it in its four mode tables (1205 in ``signoff/tpf.toml`` and
+``signoff/tpf_walk_error.toml``, 1111 in ``signoff/tpf_900.toml``). The grade's flow settings, ``flow/tpf_900.mk``,
+export it to every stage, and the grade's design description, written by ``make`` into ``build/tpf_900``, carries it
+as the ``core_clk`` period that the bench and the ``power`` check read. The hand-off check takes it as an argument,
+and the IR script scales the specification's 830 MHz SRAM figures to it (2.17 mW for a cache macro and 3.25 mW for
+a regfile at 900 MHz).
+
+Budgets at 1.111 ns
+~~~~~~~~~~~~~~~~~~~
+
+With 36 ps of setup uncertainty, 1.075 ns is left between flops, and after a scan flop's clock-to-output and setup
+(about 200 ps for an RVT flop at SS, 150 ps for an SLVT one) about 0.9 ns of logic, 12 to 16 gate levels. The port
+budgets stay in absolute time, so each edge loses the 94 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 32
+
+   * - Ports
+     - Edge
+     - Input and output delay
+     - Left inside, less uncertainty
+   * - ``req_``, ``rsp_``
+     - west, neighbor adjacent
+     - 480 ps
+     - 595 ps
+   * - ``walk_``
+     - south, walker across the die
+     - 660 ps
+     - 415 ps
+   * - ``inv_``
+     - notch
+     - 430 ps
+     - 645 ps
+   * - ``ring_``, ``tap_`` and every port in shift
+     -
+     - as in release 1.2
+     -
+
+The reset and crossing bounds shrink to 1.111 ns with the period. The lookup latency of 4 cycles, the idle
+invalidation's acknowledge after 265 cycles and BIST's 2,560 to 2,576 cycles are counts of core cycles and do not
+change, so BIST ends 9% sooner in time.
+
+The gap and the levers
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.111 ns release 1.2's routed layout misses setup by 80.4 ps on 314 endpoints, and release 1.1's placed database
+reads -14.5 ps with 649 endpoints below the +92 ps that a placement needs before the clock tree (runs/speed_grade_900,
+The gap). Every class of failing endpoints is logic-bound, with wires at 0.4 to 14.5% of the worst path. The levers,
+cheapest first, and what each is expected to close:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Lever
+     - Use in the grade
+     - Estimate
+   * - Threshold voltage
+     - SLVT by slack (``flow/vt_swap.tcl``): after placement, every cell on a path below +100 ps, and after the tree,
+       ahead of repair, every cell on a path below +70 ps, their flops too, up to 20% of cells. Synthesis and repair
+       use RVT and LVT only, so the share is set by this step alone.
+     - Closes every class. On release 1.2's routed layout, the paths below +30 ps took 4.1% of cells to SLVT for
+       -80.4 to +30.4 ps; on release 1.1's placement, the paths below +92 ps took 4.6% for -14.5 to +96.4 ps.
+   * - Placement and floorplan
+     - Release 1.1's floorplan, macro rows and placement guides as they are. The classes are not wire-bound.
+     - None needed; kept for a class that the swap leaves.
+   * - Clock tree
+     - Release 1.1's tree and leaf balancing, within the project's 60 ps skew and 500 ps insertion. No scheduled skew.
+     - None needed.
+   * - RTL
+     - None. A class that the levers above can't close would get a patch in ``grade_900/``, within the bench's cycle
+       counts (4-cycle hit, 265-cycle idle acknowledge, 2,560 to 2,576 BIST cycles, no further cache read stage).
+     - None needed.
+
+The swap raises leakage: release 1.2 leaks 1.6 mW at TT with no SLVT cell. The grade's power run records its own.
+
+Gates
+~~~~~
+
+Release 1.1's flow lost 91.5 ps from placement (+79.5 ps) to sign-off (-12.0 ps before its routed ECO): 27.6 ps to the
+tree, 38.1 ps to the global-route estimates and 25.8 ps to extraction. The grade's runs are judged against that:
+
+- a placement below about +92 ps at SS (scan flops, clock gates, OCV and uncertainty in, ideal clocks) does not go on
+  to the clock tree,
+- detailed routing starts only with at least +26 ps on the global-route estimates at SS after repair and no overflow,
+- hold at FF, with the SLVT cells in, is repaired in the flow, and the last misses by a routed ECO stage on the
+  grade's database (``flow/eco.tcl`` with the grade's inputs), as release 1.1's were.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` spreads the west pins from the cache row's top and the walk pins from its east end. The grade gives
+both as fixed values, release 1.2's 43.104 um and 113.48 um, and its floorplan compares every pin's layer and box with
+``flow/tpf_pins.tsv``, the table that ``flow/pin_check.tcl`` wrote from release 1.2's final database, and stops on a
+difference, before placement. ``make pin-reference-check`` writes the table again from release 1.2's final database
+and compares it with the committed one, and the sign-off command's ``frozen`` check holds ports, pins, pin order and
+outline to that database.

@@ -6,11 +6,13 @@ export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export PLATFORM = asap7
 export DESIGN_NAME = tpf
 export DESIGN_NICKNAME = tpf
-export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+# A product other than release 1.1 (flow/tpf_900.mk) names its own design description, work folder and period.
+TPF_DESIGN ?= $(PROJECT_DIR)/design.json
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TPF_DESIGN)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/tpf_func.sdc
 export TPF_CONSTRAINTS = $(PROJECT_DIR)/constraints
-export WORK_HOME = $(PROJECT_DIR)/build/tpf
+export WORK_HOME ?= $(PROJECT_DIR)/build/tpf
 export NUM_CORES = 6
 
 # SRAM macros, views from the platform
@@ -28,14 +30,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Cells
 # The first threshold voltage named gives the flops and clock buffers.
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT ?= RVT LVT
 # DFFHQx4 has no scan twin, so it is barred and every flop maps to DFFHQNx1. The larger DLL latches are barred so
 # that repair keeps each scan lockup a DLLx1 and buffers its output net instead. The platform assigns this list after
-# reading this file, hence the override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*
+# reading this file, hence the override. TPF_DONT_USE adds a product's own (the grade bars its SLVT cells).
+override export DONT_USE_CELLS = $(strip *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_* $(TPF_DONT_USE))
 
 # Synthesis
-export ABC_CLOCK_PERIOD_IN_PS = 1205
+export ABC_CLOCK_PERIOD_IN_PS ?= 1205
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl

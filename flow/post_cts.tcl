@@ -483,6 +483,14 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports test_mode]
 
+# Threshold-voltage swap by slack (flow/vt_swap.tcl), for a product whose settings give this stage a target
+# (TPF_VT_SWAP_CTS in flow/tpf_900.mk). It goes ahead of repair, so that hold repair sees the faster cells.
+if {[info exists ::env(TPF_VT_SWAP_CTS)]} {
+  source [file join $::env(PROJECT_DIR) flow vt_swap.tcl]
+  estimate_parasitics -placement
+  vt_swap_paths $::env(TPF_VT_SWAP_CTS) $::env(TPF_VT_SWAP_ROUNDS) $::env(TPF_SLVT_CAP)
+}
+
 # Setup and hold repair at both corners
 # Most hold repair is on the scan paths, where a flop drives the next flop's SI directly. The platform bars the
 # HB delay cells with every other *xp* cell. The RVT ones are allowed here, which takes a quarter fewer hold cells

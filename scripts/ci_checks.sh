@@ -33,6 +33,10 @@ bench=$!
   >"$out/walk-error-bench.log" 2>&1 &
 walk_error_bench=$!
 
+# Synthesis of the 900 MHz grade, beside the flow
+make --no-print-directory grade-synth >"$out/grade-synth.log" 2>&1 &
+grade_synth=$!
+
 # Flow through placement
 echo "== flow"
 make --no-print-directory place >"$out/flow.log" 2>&1
@@ -62,6 +66,23 @@ fi
 echo "== check scripts on bad inputs"
 SELFTEST_DIR="$out/selftest" PLACED_DB="$placed" scripts/selftest.sh --quick 2>&1 | tee "$out/selftest.log"
 record "check scripts fail on bad inputs" "${PIPESTATUS[0]}"
+
+echo "== 900 MHz grade: constraints on its synthesized netlist and its period"
+wait "$grade_synth"
+record "synthesis of the 900 MHz grade (log $out/grade-synth.log)" $?
+scripts/ci_flow_check.py build/tpf_900/results/asap7/tpf/base/1_synth.odb --constraints-only --config flow/tpf_900.mk \
+  --out "$out/grade-flow-check" 2>&1 | tee "$out/grade-flow-check.log"
+record "the grade's constraints on its synthesized netlist" "${PIPESTATUS[0]}"
+make --no-print-directory period-check 2>&1 | tee "$out/grade-period.log"
+record "no 1205 ps period in the grade's settings and written constraints" "${PIPESTATUS[0]}"
+# The grade's bench runs here only when the grade's RTL differs from release 1.2's, that is when grade_900 holds
+# a patch; the walk response ECO's bench above covers release 1.2's RTL.
+if compgen -G "grade_900/*.patch" > /dev/null; then
+  signoff run signoff/tpf_900.toml --only lock,design,bench --out "$out/signoff-grade-bench" >"$out/grade-bench.log" 2>&1
+  code=$?
+  tail -n 10 "$out/grade-bench.log"
+  record "bench on the grade's RTL (log $out/grade-bench.log)" $code
+fi
 
 echo "== bench"
 wait "$bench"

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Check the placed design in every mode, and the flow's logs, for what CI must not let through."""
+"""Check the placed design in every mode, and the flow's logs, for what CI must not let through.
+
+With --constraints-only, a synthesized database is held to its constraints alone (every mode's names read, and
+check_setup in func), and no flow log is read. --config names another product's flow settings (flow/tpf_900.mk for
+the 900 MHz grade, which sets its period).
+"""
 
 import argparse
 import concurrent.futures
@@ -24,13 +29,13 @@ PROBLEMS = [
 ]
 
 
-def run_mode(root, odb, mode, log_dir):
+def run_mode(root, odb, mode, log_dir, config, constraints_only):
     """Run the Tcl check for one mode under the flow's environment and return its output."""
     command = [
         "make", "--no-print-directory", "-C", os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-        f"DESIGN_CONFIG={root}/flow/config.mk", "run",
+        f"DESIGN_CONFIG={root}/{config}", "run",
         f"RUN_SCRIPT={root}/scripts/ci_flow_check.tcl", f"RUN_LOG_NAME_STEM=ci_{mode}", "NUM_CORES=1",
-        f"CI_MODE={mode}", f"CI_ODB={odb}",
+        f"CI_MODE={mode}", f"CI_ODB={odb}", f"CI_CONSTRAINTS_ONLY={1 if constraints_only else 0}",
     ]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (log_dir / f"ci_flow_check_{mode}.log").write_text(result.stdout)
@@ -61,7 +66,10 @@ def problems_in(text, limit=20):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("odb", help="placed database")
-    parser.add_argument("--logs", required=True, help="the flow's log folder, whose floorplan and placement logs are read")
+    parser.add_argument("--logs", help="the flow's log folder, whose floorplan and placement logs are read")
+    parser.add_argument("--config", default="flow/config.mk", help="the product's flow settings")
+    parser.add_argument("--constraints-only", action="store_true",
+                        help="a synthesized database: constraints alone, no flow logs")
     parser.add_argument("--out", required=True, help="folder for this check's own logs")
     args = parser.parse_args()
 
@@ -76,10 +84,17 @@ def main():
         return 1
 
     # Flow logs
-    logs = sorted(pathlib.Path(args.logs).glob("[23]_*.log"))
-    if not logs:
-        print(f"ci_flow_check: FAIL no floorplan or placement logs in {args.logs}")
-        failures += 1
+    if args.constraints_only:
+        logs = []
+        print("ci_flow_check: constraints only, no flow logs read")
+    elif args.logs is None:
+        print("ci_flow_check: FAIL --logs is needed unless --constraints-only is given")
+        return 1
+    else:
+        logs = sorted(pathlib.Path(args.logs).glob("[23]_*.log"))
+        if not logs:
+            print(f"ci_flow_check: FAIL no floorplan or placement logs in {args.logs}")
+            failures += 1
     for log in logs:
         listed, count = problems_in(log.read_text(errors="replace"))
         for item in listed:
@@ -88,7 +103,7 @@ def main():
 
     # Modes
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(MODES)) as pool:
-        runs = {mode: pool.submit(run_mode, root, odb, mode, out) for mode in MODES}
+        runs = {mode: pool.submit(run_mode, root, odb, mode, out, args.config, args.constraints_only) for mode in MODES}
     for mode in MODES:
         code, text = runs[mode].result()
         listed, count = problems_in(text)

@@ -1,4 +1,4 @@
-# Placed-design checks for one mode: constraints, macros and supplies
+# Placed-design checks for one mode: constraints, macros and supplies (constraints alone when CI_CONSTRAINTS_ONLY is 1)
 
 set mode $::env(CI_MODE)
 set odb $::env(CI_ODB)
@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $odb
 read_sdc $::env(PROJECT_DIR)/constraints/tpf_$mode.sdc
+puts "ci_flow_check: mode $mode, core_clk period [get_property [get_clocks core_clk] period] ps"
 
 set failures 0
 proc fail {message} {
@@ -24,6 +25,12 @@ if {$mode ne "func"} {
 
 puts "ci_flow_check: check_setup in mode $mode"
 check_setup -verbose
+
+# A synthesized database is held to its constraints alone.
+if {[info exists ::env(CI_CONSTRAINTS_ONLY)] && $::env(CI_CONSTRAINTS_ONLY)} {
+  puts "ci_flow_check: DONE $failures"
+  exit [expr {$failures != 0}]
+}
 
 # Macros
 set expected_macros 12

@@ -43,23 +43,30 @@ $(STAMPS)/eco.hash: FORCE
 
 # The detailed router can stop on a net that the ECO did not touch, with a pin that has no access point
 # (DRT-1231). The ECO then runs again in a fresh session, where that net is routed again too. A retry in the same
-# session kept the stopped route's markers, and every later iteration reported them unchanged. Pins known from an
-# earlier run can be given in the environment as ECO_ACCESS_PINS, which saves the stopped route.
+# session kept the stopped route's markers, and every later iteration reported them unchanged. Each routed ECO reads
+# its own list of pins known from an earlier run, which saves the stopped route: TPF_ECO_ACCESS_PINS for this one,
+# WALK_ERROR_ACCESS_PINS for the walk response ECO and GRADE_ECO_ACCESS_PINS for the 900 MHz grade's. A clean make
+# gives none, and retries.
 ECO_LOG := $(BUILD)/logs/asap7/tpf/$(ECO_VARIANT)/6_0_eco.log
 ECO_RUNS := 5
 
-# The final report and the GDS merge of the variant then run as they do for the flow's own results.
-$(STAMPS)/eco.done: $(STAMPS)/finish.done $(STAMPS)/eco.hash
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) clean_finish
-	@pins="$${ECO_ACCESS_PINS:-}"; for run in $$(seq $(ECO_RUNS)); do \
-	  if $(ECO_ENV) ECO_ACCESS_PINS="$$pins" $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco; then exit 0; fi; \
-	  cp $(ECO_LOG) $(basename $(ECO_LOG))_$$run.log; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOG)); \
+# One routed ECO with its retries: $(1) the flow command with the variant, $(2) the environment, $(3) the script,
+# $(4) its log, $(5) the pins known in advance.
+define eco_with_retries
+	@pins="$(5)"; for run in $$(seq $(ECO_RUNS)); do \
+	  if $(2) ECO_ACCESS_PINS="$$pins" $(1) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=6_0_eco; then exit 0; fi; \
+	  cp $(4) $(basename $(4))_$$run.log; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(4)); \
 	  test -n "$$pin" || exit 1; \
 	  echo "eco: run $$run stopped on $$pin"; \
 	  pins="$$pins $$pin"; \
 	done; exit 1
+endef
+
+# The final report and the GDS merge of the variant then run as they do for the flow's own results.
+$(STAMPS)/eco.done: $(STAMPS)/finish.done $(STAMPS)/eco.hash
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) clean_finish
+	$(call eco_with_retries,$(ORFS) FLOW_VARIANT=$(ECO_VARIANT),$(ECO_ENV),flow/eco.tcl,$(ECO_LOG),$${TPF_ECO_ACCESS_PINS:-})
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v

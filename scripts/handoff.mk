@@ -1,9 +1,15 @@
 # Hand-off views of the final layout, the walk response ECO's: make handoff, or make -j2 handoff for two sessions at a time
+# The 900 MHz grade's views are built by the same rules into its own folder (handoff-900 in scripts/tpf_900.mk),
+# with its flow settings, its period and its database.
 
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_DB ?= $(WALK_ERROR_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(WALK_ERROR_RESULTS)/6_final.gds
+HANDOFF_CONFIG ?= flow/config.mk
+HANDOFF_PERIOD ?= 1205
+HANDOFF_BUILT ?= $(if $(filter $(WALK_ERROR_RESULTS)/6_final.odb,$(HANDOFF_DB)),$(STAMPS)/walk_error.done) \
+  $(if $(filter $(ECO_RESULTS)/6_final.odb,$(HANDOFF_DB)),$(STAMPS)/eco.done)
 HANDOFF_FEEDS ?= signoff/tpf_common.toml
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_CORNERS := ss ff
@@ -15,21 +21,26 @@ HANDOFF_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_2
 # The flow's run target gives the platform's Liberty, LEF and extraction settings. Its work folder is moved under
 # the hand-off's own, and each session's output goes to a log that is shown when the session fails.
 HANDOFF_RUN = HANDOFF_LIBERTY=$(abspath $(HANDOFF_WORK))/liberty $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(HANDOFF_WORK))/orfs NUM_CORES=1 $(FLOW_ARGS) run
+  DESIGN_CONFIG=$(CURDIR)/$(HANDOFF_CONFIG) WORK_HOME=$(abspath $(HANDOFF_WORK))/orfs NUM_CORES=1 $(FLOW_ARGS) run
 define handoff_session
 	@echo "handoff: $(1)"
 	@$(2) RUN_LOG_NAME_STEM=$(1) > $(HANDOFF_WORK)/logs/$(1).log 2>&1 || \
 	  { tail -n 30 $(HANDOFF_WORK)/logs/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_WORK)/logs/$(1).log"; exit 1; }
 endef
 
-.PHONY: handoff handoff-force
-handoff: $(HANDOFF)/tpf.gds $(HANDOFF)/tpf.lef $(HANDOFF)/tpf_scan_chains.tsv \
+# make handoff builds the views of both products, each in its own folder: release 1.2's (handoff-830) and the grade's
+# (handoff-900, in scripts/tpf_900.mk). handoff-views builds one set, by default release 1.2's.
+.PHONY: handoff handoff-830 handoff-views handoff-force
+handoff: handoff-830 handoff-900
+handoff-830: handoff-views
+
+handoff-views: $(HANDOFF)/tpf.gds $(HANDOFF)/tpf.lef $(HANDOFF)/tpf_scan_chains.tsv \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/read_back_$(mode).log)
-	$(KLAYOUT_PYTHON) scripts/handoff/check.py $(HANDOFF) $(HANDOFF_WORK) --feeds $(HANDOFF_WORK)/feeds.toml
+	$(KLAYOUT_PYTHON) scripts/handoff/check.py $(HANDOFF) $(HANDOFF_WORK) --feeds $(HANDOFF_WORK)/feeds.toml \
+	  --core-period-ps $(HANDOFF_PERIOD)
 
 # Every view is built again on each run, since HANDOFF_DB may name another layout with older files.
-$(BUILD)/handoff.start: handoff-force $(if $(filter $(WALK_ERROR_RESULTS)/6_final.odb,$(HANDOFF_DB)),$(STAMPS)/walk_error.done) \
-  $(if $(filter $(ECO_RESULTS)/6_final.odb,$(HANDOFF_DB)),$(STAMPS)/eco.done)
+$(HANDOFF).start: handoff-force $(HANDOFF_BUILT)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@test -s $(HANDOFF_DB) || { echo "handoff: no database $(HANDOFF_DB)"; exit 1; }
 	@test -s $(HANDOFF_GDS) || { echo "handoff: no GDS $(HANDOFF_GDS)"; exit 1; }
@@ -39,11 +50,11 @@ $(BUILD)/handoff.start: handoff-force $(if $(filter $(WALK_ERROR_RESULTS)/6_fina
 
 # GDS
 # The flow's GDS already holds the cell layouts. The kit has no SRAM layouts, so the SRAMs stay empty cells.
-$(HANDOFF)/tpf.gds: $(BUILD)/handoff.start
+$(HANDOFF)/tpf.gds: $(HANDOFF).start
 	cp $(HANDOFF_GDS) $@
 
 # Sequential Liberty for every session, without the clock-gate condition that stops the clocks in test modes
-$(HANDOFF_WORK)/liberty.done: $(BUILD)/handoff.start
+$(HANDOFF_WORK)/liberty.done: $(HANDOFF).start
 	@echo "handoff: clock-gate Liberty"
 	@$(PYTHON) scripts/handoff/clock_gate_liberty.py $(HANDOFF_WORK)/liberty \
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SFT][SFT]_nldm_220123.lib)

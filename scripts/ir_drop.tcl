@@ -23,7 +23,16 @@ set supply 0.7
 set scale 1.25
 set limit_pct 3.0
 set macros {fakeram7_256x34 fakeram7_256x32 fakeregfile_128x64}
-set bist_macro_mw [dict create fakeram7_256x34 2.0 fakeram7_256x32 2.0 fakeregfile_128x64 3.0]
+# The requirements give each SRAM's BIST power at 830 MHz (1205 ps): 2 mW for a 256x34 or 256x32 cache macro and
+# 3 mW for a 128x64 regfile. A product at another core clock period (IR_CORE_PERIOD, in ps) scales them with its
+# frequency: 2.17 and 3.25 mW for the 900 MHz grade.
+set period_ps [expr {[info exists ::env(IR_CORE_PERIOD)] && $::env(IR_CORE_PERIOD) ne "" ? $::env(IR_CORE_PERIOD) : 1205}]
+if {![string is integer -strict $period_ps] || $period_ps <= 0} {
+  error "IR_CORE_PERIOD must be a whole number of ps, not '$period_ps'"
+}
+set cache_mw [expr {2.0 * 1205.0 / $period_ps}]
+set regfile_mw [expr {3.0 * 1205.0 / $period_ps}]
+set bist_macro_mw [dict create fakeram7_256x34 $cache_mw fakeram7_256x32 $cache_mw fakeregfile_128x64 $regfile_mw]
 
 # Views at the typical corner
 # The cells' Liberty goes first, since its units (ps) are the ones that the SDC is written in.
@@ -167,7 +176,7 @@ if {[llength $gate_enables] > 0} {
   set_power_activity -pins $gate_enables -activity 0 -duty 1
 }
 lassign [instance_loads $bist_macro_mw] load_mw(bist) sram_mw(bist) cell_mw(bist)
-set source(bist) "SRAMs at 2 and 3 mW, cells vectorless"
+set source(bist) [format "SRAMs at %.3g and %.3g mW, cells vectorless" $cache_mw $regfile_mw]
 
 # Streaming load
 # With sign-off's activity from the sustained-workload bench run, every pin that the bench saw takes its toggle

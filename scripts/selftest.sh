@@ -6,7 +6,7 @@ root=$PWD
 
 # Named checks limit the run to their cases. slvt-check and the netlist reset cases take their netlist from the
 # scan-check control.
-all_checks="scan-check scan-shift slvt-check reset-check utilization clock-check ir-check handoff eco-patch"
+all_checks="scan-check scan-shift slvt-check reset-check utilization clock-check ir-check handoff eco-patch pin-check period-check timing-classes"
 quick=0
 checks=()
 for argument in "$@"; do
@@ -436,6 +436,61 @@ eco_patch_lane() {
     900 eco_patch "$patched_netlist" "$inputs/unchanged"
 }
 
+# Pins and period of the 900 MHz grade
+# The placed database of release 1.1 has release 1.2's pins, so it is the control of the pin comparison. The period
+# check is held to fail on release 1.1's own constraints as the flow wrote them, which hold 1205 ps.
+pin_check() {
+  PIN_TABLE_DB=$1 PIN_CHECK_REFERENCE=$2 openroad -no_init -exit -threads 1 -no_splash flow/pin_check.tcl
+}
+export -f pin_check
+
+grade_lane() {
+  local inputs=$out/inputs/grade edit
+  mkdir -p "$inputs"
+  run_case pin-check "release 1.1's placed pins (control)" pass 300 pin_check "$placed_db" flow/tpf_pins.tsv
+  for edit in moved short_line; do
+    prepare pin-check "pin table, $edit" \
+      "$PYTHON" tests/cases/bad_inputs/make_inputs.py pins "$edit" flow/tpf_pins.tsv "$inputs/pins_$edit.tsv" || continue
+    case $edit in
+      moved) expected="1 reference pins differ" ;;
+      short_line) expected="unreadable line" ;;
+    esac
+    run_case pin-check "pin table, $edit" "$expected" 300 pin_check "$placed_db" "$inputs/pins_$edit.tsv"
+  done
+  run_case pin-check "missing pin table" "couldn't open" 300 pin_check "$placed_db" "$inputs/missing.tsv"
+
+  local written
+  written=$(dirname "$placed_db")/2_floorplan.sdc
+  run_case period-check "grade's settings (control)" pass 60 \
+    "$PYTHON" scripts/period_check.py --period-ps 1111 --forbid-ps 1205 signoff/tpf_900.toml signoff/tpf_900.limits.toml
+  run_case period-check "release 1.1's written constraints" "FAIL period_check: .*2_floorplan.sdc.*creates no core_clk of 1111" 60 \
+    "$PYTHON" scripts/period_check.py --period-ps 1111 --forbid-ps 1205 "$written"
+  run_case period-check "release 1.1's configuration" "FAIL period_check: signoff/tpf.toml:[0-9]+: vars" 60 \
+    "$PYTHON" scripts/period_check.py --period-ps 1111 --forbid-ps 1205 signoff/tpf.toml
+  run_case period-check "missing file" "FAIL period_check: .*No such file" 60 \
+    "$PYTHON" scripts/period_check.py --period-ps 1111 --forbid-ps 1205 "$inputs/missing.sdc"
+
+  # Grouping of failing endpoints, on a one-path report in the form that scripts/timing_classes.tcl writes
+  cat > "$inputs/one_path.rpt" <<'REPORT'
+Startpoint: u_walk_port.response_index[0]$_DFFE_PP_
+Endpoint: u_walk_port.event_walk_fault$_SDFF_PN0_
+Fanout  Delay   Time   Description
+          0.0  418.4 ^ u_walk_port.response_index[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     7  171.9  590.4 ^ u_walk_port.response_index[0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+          0.8  591.1 ^ _53828_/A (INVx1_ASAP7_75t_R)
+     2   46.4  637.5 v _53828_/Y (INVx1_ASAP7_75t_R)
+         41.3  678.8 v u_walk_port.event_walk_fault$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_R)
+               678.8   data arrival time
+               -80.4   slack (VIOLATED)
+REPORT
+  grep -v "slack (VIOLATED)" "$inputs/one_path.rpt" > "$inputs/no_slack.rpt"
+  : > "$inputs/empty.rpt"
+  run_case timing-classes "one path (control)" pass 60 "$PYTHON" scripts/timing_classes.py "$inputs/one_path.rpt"
+  run_case timing-classes "path without its slack line" "no endpoint or slack line" 60 \
+    "$PYTHON" scripts/timing_classes.py "$inputs/no_slack.rpt"
+  run_case timing-classes "empty report" "holds no path" 60 "$PYTHON" scripts/timing_classes.py "$inputs/empty.rpt"
+}
+
 # Run
 start=$SECONDS
 echo "self-test of the check scripts in $out ($([ "$quick" -eq 1 ] && echo quick || echo full))"
@@ -450,6 +505,7 @@ lane netlist_lane slvt-check reset-check utilization
 lane layout_lane clock-check ir-check
 lane handoff_lane handoff
 lane eco_patch_lane eco-patch
+lane grade_lane pin-check period-check timing-classes
 wait
 
 problems=$(grep -c PROBLEM "$out/results.txt")

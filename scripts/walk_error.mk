@@ -76,20 +76,12 @@ $(STAMPS)/walk_error_route.hash: FORCE
 	$(call refresh_hash,flow/eco_walk_error.tcl)
 
 # A stop on a pin without access point (DRT-1231) is retried in a fresh session with that pin's net routed again
-# too, as in scripts/eco.mk.
+# too, as in scripts/eco.mk. Pins known in advance are read from WALK_ERROR_ACCESS_PINS.
 WALK_ERROR_LOG := $(BUILD)/logs/asap7/tpf/$(WALK_ERROR_VARIANT)/6_0_eco.log
 
 $(STAMPS)/walk_error.done: $(STAMPS)/walk_error_patch.done $(STAMPS)/walk_error_route.hash
 	$(WALK_ERROR_ORFS) clean_finish
-	@pins="$${ECO_ACCESS_PINS:-}"; for run in $$(seq $(ECO_RUNS)); do \
-	  if $(WALK_ERROR_ENV) ECO_ACCESS_PINS="$$pins" $(WALK_ERROR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_walk_error.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco; then exit 0; fi; \
-	  cp $(WALK_ERROR_LOG) $(basename $(WALK_ERROR_LOG))_$$run.log; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(WALK_ERROR_LOG)); \
-	  test -n "$$pin" || exit 1; \
-	  echo "eco: run $$run stopped on $$pin"; \
-	  pins="$$pins $$pin"; \
-	done; exit 1
+	$(call eco_with_retries,$(WALK_ERROR_ORFS),$(WALK_ERROR_ENV),flow/eco_walk_error.tcl,$(WALK_ERROR_LOG),$${WALK_ERROR_ACCESS_PINS:-})
 	test -s $(WALK_ERROR_RESULTS)/6_1_fill.odb
 	cp $(WALK_ERROR_RESULTS)/6_1_fill.sdc $(WALK_ERROR_RESULTS)/6_final.sdc
 	$(WALK_ERROR_ORFS) do-6_report do-gds

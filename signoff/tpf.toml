@@ -11,6 +11,27 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$final.odb"
 gds = "$results/$final.gds"
 
+# Modes, with release 1.1's core clock period in ps, which constraints/tpf_common.sdc reads
+[[mode]]
+name = "func"
+sdc = ["constraints/tpf_func.sdc"]
+vars = { TPF_CORE_PERIOD = "1205" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpf_shift.sdc"]
+vars = { TPF_CORE_PERIOD = "1205" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tpf_capture.sdc"]
+vars = { TPF_CORE_PERIOD = "1205" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tpf_mbist.sdc"]
+vars = { TPF_CORE_PERIOD = "1205" }
+
 # Review cases planted in copies
 [[fault]]
 patch = "tests/cases/faults/m4_free_on_merge.patch"

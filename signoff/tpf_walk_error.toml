@@ -13,6 +13,27 @@ synth = "$results/eco_synth.v"
 odb = "$results/$final.odb"
 gds = "$results/$final.gds"
 
+# Modes, with release 1.2's core clock period in ps, which constraints/tpf_common.sdc reads
+[[mode]]
+name = "func"
+sdc = ["constraints/tpf_func.sdc"]
+vars = { TPF_CORE_PERIOD = "1205" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpf_shift.sdc"]
+vars = { TPF_CORE_PERIOD = "1205" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tpf_capture.sdc"]
+vars = { TPF_CORE_PERIOD = "1205" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tpf_mbist.sdc"]
+vars = { TPF_CORE_PERIOD = "1205" }
+
 # Release 1.1's layout stays as it was, apart from the patch
 [frozen]
 start = "build/tpf/results/asap7/tpf/eco/6_final.odb"

@@ -13,6 +13,7 @@ MODES = ["func", "shift", "capture", "mbist"]
 MODEL_MODES = ["func", "shift", "capture"]
 CORNERS = ["ss", "ff"]
 CLOCKS = ["core_clk", "ring_clk", "tap_tck"]
+# The core period in the at-speed modes is the product's, set from --core-period-ps
 PERIODS = {"shift": [10000, 10000, 10000], "func": [1205, 8000, 20000]}
 CASES = {"func": (0, 0), "shift": (1, 1), "capture": (1, 0), "mbist": (0, 0)}
 ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
@@ -448,7 +449,10 @@ def main():
     parser.add_argument("views", type=pathlib.Path, help="the hand-off folder")
     parser.add_argument("work", type=pathlib.Path, help="its work folder, with the mbist models and read-back logs")
     parser.add_argument("--feeds", required=True, help="TOML file whose [power] sources give the bump feed points")
+    parser.add_argument("--core-period-ps", type=int, default=1205,
+                        help="the product's core_clk period in the at-speed modes (1111 for the 900 MHz grade)")
     arguments = parser.parse_args()
+    PERIODS["func"][0] = arguments.core_period_ps
     views = arguments.views
     facts = {"summary": []}
     failed = 0

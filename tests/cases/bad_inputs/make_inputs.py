@@ -215,6 +215,18 @@ def handoff(arguments):
     print(f"make_inputs: {out} ({label})")
 
 
+# Pin table: one pin moved by one M6 track (0.144 um), or a line cut short
+def pins(arguments):
+    text = Path(arguments.table).read_text()
+    if arguments.edit == "moved":
+        text = substitute(text, r"^(req_valid\tM6\t\d+\t)(\d+)(\t\d+\t)(\d+)$",
+                          lambda match: f"{match[1]}{int(match[2]) + 144}{match[3]}{int(match[4]) + 144}",
+                          "req_valid's pin")
+    else:
+        text = substitute(text, r"^(req_valid\tM6\t\d+\t\d+)\t.*$", r"\1", "req_valid's pin")
+    Path(arguments.out).write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -276,6 +288,12 @@ def main():
     command.add_argument("--chains", help="tpf_scan_chains.tsv of the hand-off, for scan_si")
     command.add_argument("--chain", type=int, default=3)
     command.set_defaults(run=handoff)
+
+    command = commands.add_parser("pins")
+    command.add_argument("edit", choices=["moved", "short_line"])
+    command.add_argument("table")
+    command.add_argument("out")
+    command.set_defaults(run=pins)
 
     arguments = parser.parse_args()
     arguments.run(arguments)
