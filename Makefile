@@ -34,8 +34,8 @@ define refresh_hash
 endef
 
 # The stages of one product's flow
-# $(1) is the stamp folder, $(2) the flow command, $(3) the synthesis inputs and $(4) the scripts that only this
-# product's settings make the flow read, hashed with the floorplan, placement and clock tree stages. Release 1.1
+# $(1) is the stamp folder, $(2) the flow command and $(3) the synthesis inputs. $(4) and $(5) are the scripts and
+# settings that only this product's flow reads: $(4) hashed from the floorplan on, $(5) from placement on. Release 1.1
 # builds with the stamps below; the 900 MHz grade (scripts/tpf_900.mk) builds with its own.
 define flow_stages
 $(1)/synth.hash: FORCE
@@ -45,13 +45,13 @@ $(1)/floorplan.hash: FORCE
 	$$(call refresh_hash,$$(FLOORPLAN_INPUTS) $(4))
 
 $(1)/place.hash: FORCE
-	$$(call refresh_hash,$$(PLACE_INPUTS) $(4))
+	$$(call refresh_hash,$$(PLACE_INPUTS) $(4) $(5))
 
 $(1)/cts.hash: FORCE
-	$$(call refresh_hash,$$(CTS_INPUTS) $(4))
+	$$(call refresh_hash,$$(CTS_INPUTS) $(4) $(5))
 
 $(1)/route.hash: FORCE
-	$$(call refresh_hash,$$(ROUTE_INPUTS))
+	$$(call refresh_hash,$$(ROUTE_INPUTS) $(4) $(5))
 
 $(1)/finish.hash: FORCE
 	$$(call refresh_hash,$$(FINISH_INPUTS))

@@ -22,6 +22,24 @@ release 1.1, so its abstract and pin placement still fit. What an integrator see
 - Every hand-off view (GDS, netlists, LEF, Liberty, SPEF, SDC) is built from the ECO's layout. The timing models
   change only where the ECO's cells sit.
 
+The 900 MHz grade
+-----------------
+
+The grade is a second product of the same block: release 1.2's function, outline, pins and pin order, with
+``core_clk`` at 900 MHz (1.111 ns) in ``func``, ``capture`` and ``mbist`` (Design plan, Speed grade). It drops in
+where release 1.2 sits. What differs for an integrator:
+
+- The same LEF abstract: outline, pins, pin order and the supply landings under the bumps are release 1.2's, and the
+  grade's sign-off holds its ports, pins, pin order and outline to release 1.2's final database.
+- Its own Liberty models, netlists, SPEF, SDC and scan chain description, from its own layout. Its SDC creates
+  ``core_clk`` at 1111 ps, and the reset and crossing bounds are one 1.111 ns period. The port budgets are the same
+  in absolute time (480 ps west, 660 ps south, 430 ps notch), so the neighbours keep their own budgets.
+- Its own scan order: the chains are stitched by the grade's placement, so the test patterns come from its own
+  ``tpf_scan_chains.tsv``.
+- SLVT cells on its slowest paths, within the specification's 25% of cells, so it leaks more than release 1.2.
+- Its views are built by ``make handoff-900`` into ``build/tpf_900/handoff``, beside release 1.2's in
+  ``build/tpf/handoff``.
+
 Neighbours
 ----------
 
@@ -106,7 +124,7 @@ The scan and mode pins are:
    * - ``func``
      - 0
      - 0
-     - ``core_clk`` 1.205 ns, ``ring_clk`` 8 ns, ``tap_tck`` 20 ns, asynchronous
+     - ``core_clk`` 1.205 ns (1.111 ns in the 900 MHz grade), ``ring_clk`` 8 ns, ``tap_tck`` 20 ns, asynchronous
    * - ``shift``
      - 1
      - 1
@@ -245,7 +263,8 @@ SRAMs share one address sequence and the four regfiles run their own beside it.
      - 128
      - 1,280, then they wait
 
-Done rises after the last compare of the longer sequence, so the count reads 2,562 core cycles (3.1 us at 830 MHz)
+Done rises after the last compare of the longer sequence, so the count reads 2,562 core cycles (3.1 us at 830 MHz,
+2.8 us at 900 MHz)
 against the specification's limit of 4,000.
 
 What a fail reports

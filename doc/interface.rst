@@ -26,7 +26,7 @@ The module is ``tpf``. Its one parameter, ``MISS_QUEUE_ENTRIES``, sets the miss-
    * - ``core_clk``
      - in
      - 1
-     - 1.205 ns
+     - 1.205 ns (1.111 ns in the 900 MHz grade)
      - west, at the inner corner's height
    * - ``core_rst_n``
      - in

@@ -952,8 +952,8 @@ cheapest first, and what each is expected to close:
      - SLVT by slack (``flow/vt_swap.tcl``): after placement, every cell on a path below +100 ps, and after the tree,
        ahead of repair, every cell on a path below +70 ps, their flops too, up to 20% of cells. Synthesis and repair
        use RVT and LVT only, so the share is set by this step alone.
-     - Closes every class. On release 1.2's routed layout, the paths below +30 ps took 4.1% of cells to SLVT for
-       -80.4 to +30.4 ps; on release 1.1's placement, the paths below +92 ps took 4.6% for -14.5 to +96.4 ps.
+     - Closes every class. On release 1.2's routed layout, the paths below +30 ps took 4.0% of cells to SLVT for
+       -80.4 to +44.2 ps; on release 1.1's placement, the paths below +92 ps took 4.6% for -14.5 to +96.4 ps.
    * - Placement and floorplan
      - Release 1.1's floorplan, macro rows and placement guides as they are. The classes are not wire-bound.
      - None needed; kept for a class that the swap leaves.

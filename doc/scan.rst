@@ -98,9 +98,9 @@ deselected.
 2. Stop the clocks, lower ``scan_enable`` and wait one shift period (10 ns). Case analysis holds ``scan_enable`` in
    each mode, so its own paths are not timed, and the resets follow the same rule.
 3. Capture by pulsing the clocks. The capture constraints time every path within a clock tree at the functional periods,
-   so a launch and a capture pulse may be one period apart (1.205 ns for ``core_clk``). Paths between the trees have no
-   hold check in capture mode, so only one tree may be pulsed in a capture cycle. ``scan_out`` reads 0 while
-   ``scan_enable`` is low.
+   so a launch and a capture pulse may be one period apart (1.205 ns for ``core_clk``, 1.111 ns in the 900 MHz
+   grade). Paths between the trees have no hold check in capture mode, so only one tree may be pulsed in a capture
+   cycle. ``scan_out`` reads 0 while ``scan_enable`` is low.
 4. Stop the clocks, raise ``scan_enable``, wait 10 ns, and shift the next pattern in while this one comes out.
 
 Cells off the chains

@@ -487,8 +487,7 @@ set_case_analysis 0 [get_ports test_mode]
 # (TPF_VT_SWAP_CTS in flow/tpf_900.mk). It goes ahead of repair, so that hold repair sees the faster cells.
 if {[info exists ::env(TPF_VT_SWAP_CTS)]} {
   source [file join $::env(PROJECT_DIR) flow vt_swap.tcl]
-  estimate_parasitics -placement
-  vt_swap_paths $::env(TPF_VT_SWAP_CTS) $::env(TPF_VT_SWAP_ROUNDS) $::env(TPF_SLVT_CAP)
+  vt_swap_paths $::env(TPF_VT_SWAP_CTS) $::env(TPF_VT_SWAP_ROUNDS) $::env(TPF_SLVT_CAP) {estimate_parasitics -placement}
 }
 
 # Setup and hold repair at both corners

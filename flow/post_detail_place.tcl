@@ -2,8 +2,7 @@
 # (TPF_VT_SWAP_PLACE in flow/tpf_900.mk)
 if {[info exists ::env(TPF_VT_SWAP_PLACE)]} {
   source [file join $::env(PROJECT_DIR) flow vt_swap.tcl]
-  estimate_parasitics -placement
-  vt_swap_paths $::env(TPF_VT_SWAP_PLACE) $::env(TPF_VT_SWAP_ROUNDS) $::env(TPF_SLVT_CAP)
+  vt_swap_paths $::env(TPF_VT_SWAP_PLACE) $::env(TPF_VT_SWAP_ROUNDS) $::env(TPF_SLVT_CAP) {estimate_parasitics -placement}
 }
 
 # Buffers added by repair have no supply connection until the global connection rules are applied again.

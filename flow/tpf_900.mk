@@ -18,25 +18,13 @@ export WORK_HOME = $(TPF_900_DIR)/build/tpf_900
 # SLVT cells are loaded, and barred from synthesis and repair. flow/vt_swap.tcl alone puts them in, on the paths
 # below a target after placement and again after the clock tree ahead of repair, up to a cap under the
 # specification's 25% of cells. On release 1.2's routed layout at 1.111 ns, swapping the cells of the paths below
-# +30 ps took 4.1% of cells to SLVT and brought the worst slack at SS from -80.4 to +30.4 ps, and on release 1.1's
+# +30 ps took 4.0% of cells to SLVT and brought the worst slack at SS from -80.4 to +44.2 ps, and on release 1.1's
 # placed database, the paths below +92 ps took 4.6% from -14.5 to +96.4 ps (scripts/vt_whatif.tcl, the plan's
 # Speed grade section). Fillers and decaps stay RVT and LVT.
 export ASAP7_USE_VT = RVT LVT SLVT
 TPF_DONT_USE = *_ASAP7_75t_SL
 override export FILL_CELLS = $(foreach flavour,R L,$(addsuffix $(flavour),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
-# The placement gate is +92 ps at SS with ideal clocks (the plan's Speed grade section), so placement swaps to a
-# little above it. After the tree, the swap aims at the margin that global route and extraction took from run 9
-# (38 ps from the tree to the global-route estimates, 26 ps more to sign-off).
-export TPF_VT_SWAP_PLACE = 100
-export TPF_VT_SWAP_CTS = 70
-export TPF_VT_SWAP_ROUNDS = 4
-export TPF_SLVT_CAP = 0.20
-
-# Pins
-# The west and walk spans are release 1.2's (its cache row's top and east end), and the floorplan stops unless
-# every pin equals release 1.2's (flow/tpf_pins.tsv, written from its final database).
-export TPF_CACHE_TOP = 43.104
-export TPF_CACHE_RIGHT = 113.48
-export TPF_PIN_REFERENCE = $(TPF_900_DIR)/flow/tpf_pins.tsv
+# Settings that only the layout stages read, hashed with the floorplan, placement and clock tree stages
+include $(TPF_900_DIR)/flow/tpf_900_layout.mk
 
 include $(TPF_900_DIR)/flow/config.mk

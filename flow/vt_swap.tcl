@@ -50,7 +50,11 @@ proc vt_swap_on_clock {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
-proc vt_swap_paths {target rounds cap} {
+# The parasitics of a swapped cell's nets are not estimated again by the swap, and in run 13a their paths read up to
+# 16 ps better in the same session than in a fresh one. After each round the stage's own estimate (the command in
+# estimate) is made again, before the paths are judged.
+proc vt_swap_paths {target rounds cap estimate} {
+  {*}$estimate
   vt_swap_report "before" $target
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -72,6 +76,7 @@ proc vt_swap_paths {target rounds cap} {
       }
     }
     incr total $swapped
+    {*}$estimate
     vt_swap_report "round $round: $swapped swapped" $target
     if {$swapped == 0 || $swapped >= $room} break
   }

@@ -200,18 +200,20 @@ Threshold-voltage estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/vt_whatif.tcl`` swapped cells to their SLVT twins on the same two databases, with the same wires and tree,
-and timed them again (``make vt-whatif``). ASAP7's flavours share a footprint, so a swap moves nothing::
+and timed them again (``make vt-whatif``). ASAP7's flavours share a footprint, so a swap moves nothing. A swap drops
+the parasitics of the swapped cell's nets, so after each round the placement estimate is made again, or the routed
+SPEF read again; the first version did not, and read up to 16 ps too well (run 13a below)::
 
     release 1.2 routed, SPEF, propagated clocks
-      as built                              worst -80.4 ps, 308 failing, SLVT 0 of 62816 cells
-      every flop and latch SLVT             worst -17.7 ps,  38 failing, SLVT 12396 (19.7%)
-        then the paths below +30 ps         worst +31.1 ps,   0 failing, SLVT 12917 (20.6%)
-      the paths below +30 ps, flops too     worst +30.4 ps,   0 failing, SLVT  2598 (4.1%)
+      as built                                   worst -80.4 ps, 308 failing, SLVT 0 of 62816 cells
+      the paths below +30 ps, their flops too    worst +44.2 ps,   0 failing, SLVT  2521 (4.0%)
+      every flop and latch SLVT                  worst -17.7 ps,  38 failing, SLVT 12396 (19.7%)
+        then the paths below +30 ps              worst +31.1 ps,   0 failing, SLVT 12884 (20.5%)
     release 1.1 placed, estimates, ideal clocks
-      as built                              worst -14.5 ps,   2 failing, SLVT 0 of 54972 cells
-      every flop and latch SLVT             worst +44.4 ps,   0 failing, SLVT 12395 (22.5%)
-        then the paths below +92 ps         worst +93.3 ps,   0 failing, SLVT 13042 (23.7%)
-      the paths below +92 ps, flops too     worst +96.4 ps,   0 failing, SLVT  2554 (4.6%)
+      as built                                   worst -14.5 ps,   2 failing, SLVT 0 of 54972 cells
+      the paths below +92 ps, their flops too    worst +96.4 ps,   0 failing, SLVT  2554 (4.6%), 3 rounds
+      every flop and latch SLVT                  worst +41.6 ps,   0 failing, SLVT 12395 (22.5%)
+        then the paths below +92 ps              worst +98.6 ps,   0 failing, SLVT 13108 (23.8%)
 
 Swapping only the cells on slow paths, their launching and capturing flops among them, closes every class of both
 databases with a fifth of the cells that a blanket swap of the flops takes. This sets the grade's plan: SLVT by slack,
@@ -231,3 +233,65 @@ The RTL is release 1.2's, cycle for cycle. The bench takes its core period from 
 the stray-response pairs. At 1.205 ns the same scene reached 3 second responses with waiters left and 2 on a reused
 entry; at 1.111 ns it reached 8 and 0, and the bench's own check that the scene reached both cases fails. The check
 guards the stimulus, not the design, but the bench may not be changed for the grade, so the run stays a listed miss.
+
+Run 13a: placement, with a swap that judged stale parasitics
+------------------------------------------------------------
+
+The grade's flow (``make grade-place``, six threads, commit aa496dd) synthesized at 1.111 ns with SLVT barred,
+floorplanned with release 1.2's pin spans, and its pin comparison passed before placement::
+
+    pin_check: all 477 pins equal those of /work/main/flow/tpf_pins.tsv
+
+After detailed placement the swap (``flow/vt_swap.tcl``, target +100 ps) reported::
+
+    vt_swap: before                   worst    34.3 ps  tns       0.0 ps  below 100 ps:   650  SLVT     0 of 55368 cells (0.0%)
+    vt_swap: round 1: 2416 swapped    worst   102.1 ps  tns       0.0 ps  below 100 ps:     0  SLVT  2416 of 55368 cells (4.4%)
+
+Synthesis at the grade's period alone took the placed worst slack from release 1.1's -14.5 ps to +34.3 ps. A fresh
+session on the written ``3_place.odb`` read +85.8 ps, below the +92 ps gate, on
+``u_miss_queue.entry_valid[22]`` to ``u_prefetch_issue.reached_after_allocation``, whose capturing flop had been
+swapped and whose path had not. A swap leaves the swapped cell's nets without their estimated parasitics, so in the
+same session every path through a swapped cell read too well. The run stopped at the clock tree, and the swap now
+makes the stage's estimate again after each round before it judges the paths. ``scripts/timing_load.tcl`` now also
+stops on any standard cell without Liberty, since a first grouping of this placement loaded no SLVT Liberty and read
+the same +102.1 ps with every path through an SLVT cell dropped.
+
+Run 13b: placement at +102.1 ps
+-------------------------------
+
+The same placement with the corrected swap::
+
+    vt_swap: before                   worst    34.3 ps  tns       0.0 ps  below 100 ps:   650  SLVT     0 of 55368 cells (0.0%)
+    vt_swap: round 1: 2416 swapped    worst    85.8 ps  tns       0.0 ps  below 100 ps:     1  SLVT  2416 of 55368 cells (4.4%)
+    vt_swap: round 2: 17 swapped      worst   102.1 ps  tns       0.0 ps  below 100 ps:     0  SLVT  2433 of 55368 cells (4.4%)
+
+A fresh session (``make timing-classes``, the grade's Liberty) read +102.1 ps at SS with ideal clocks, above the
++92 ps gate, so the run went on to the clock tree. The placement report counts 118 signal nets over 100 um, 27 of them
+between the upper west leg and the long leg's east (31 in release 1.1); design area 13,165 um2, 38% of the L's
+area before the tree.
+
+After the tree (``make grade-cts``), with the leaf balancing of release 1.1's flow (1,393 leaf groups within 402.4 to
+423.2 ps at SS, 686 delay buffers), the swap ahead of repair and then setup and hold repair::
+
+    vt_swap: before                   worst    54.6 ps  tns       0.0 ps  below 70 ps:     6  SLVT  2433 of 57729 cells (4.2%)
+    vt_swap: round 1: 25 swapped      worst    77.6 ps  tns       0.0 ps  below 70 ps:     0  SLVT  2458 of 57729 cells (4.3%)
+    [INFO RSZ-0032] Inserted 5080 hold buffers.
+    post_cts: worst setup slack 37.4 ps, worst hold slack 11.1 ps
+
+The tree took 47.5 ps (release 1.1's flow: 27.6 ps with its repair), and hold repair 40 ps more on one endpoint:
+``walk_rsp_data[39]`` to ``u_walk_port.response_translation[31]``, four cells and two HB4 hold buffers (208 ps at
+SS). An input's clock is the mean register's, through a reference pin, and shares no clock path with the capturing
+flop, so the 5% derates on both clock paths count in full: the capturing clock reads 48 ps early for setup at SS and
+42 ps late for hold at FF, and the hold buffers that FF needs cost twice as much at SS. The next endpoint stood at
++77.2 ps. The project's clock check on ``4_cts.odb`` read 26.2 ps of ``core_clk`` skew at SS (insertion 374.1 to
+400.3 ps), 20.9 ps at FF and 21.4 ps at TT.
+
+Global route (``do-5_1_grt``, run by hand so that the gate could be read before detailed routing) found no overflow
+on any layer, and its repair added 377 hold buffers and found no setup violation. A fresh session on ``5_1_grt.odb``
+with global-route parasitics::
+
+    worst slack max 29.3    (u_walk_port.response_translation[31], then +40.3 ps on a pool clock-gate enable)
+    worst slack min 12.2
+    tns max 0.0
+
++29.3 ps is above the +26 ps gate, with no overflow, so detailed routing started.

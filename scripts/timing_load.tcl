@@ -25,4 +25,16 @@ proc timing_load {label db sdc spef lef} {
     puts "$label: placement estimates, ideal clocks"
   }
   puts "$label: core_clk period [get_property [get_clocks core_clk] period] ps"
+  # A standard cell without Liberty would drop every path through it, so the load stops on one.
+  set missing {}
+  foreach inst [get_cells *] {
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[get_lib_cells -quiet -of_objects $inst] eq ""} {
+      lappend missing [$master getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "$label: [llength $missing] cells have no Liberty, such as [lsort -unique [lrange $missing 0 99]]"
+  }
 }

@@ -41,11 +41,13 @@ grade-bench: grade-copy
 ORFS_900 := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tpf_900.mk $(FLOW_ARGS)
 
 GRADE_SYNTH_INPUTS = $(filter-out $(RTL),$(SYNTH_INPUTS)) flow/tpf_900.mk $(GRADE)/rtl/*.sv
-# Read by the flow only with the grade's settings: the pin comparison and the threshold-voltage swap
-GRADE_STAGE_INPUTS := flow/pin_check.tcl flow/tpf_pins.tsv flow/vt_swap.tcl
+# Read by the flow only with the grade's settings: the layout stages' settings and the pin comparison from the
+# floorplan on, the threshold-voltage swap from placement on
+GRADE_FLOORPLAN_INPUTS := flow/tpf_900_layout.mk flow/pin_check.tcl flow/tpf_pins.tsv
+GRADE_PLACE_INPUTS := flow/vt_swap.tcl
 
 $(GRADE_STAMPS)/synth.hash: $(GRADE)/design.json
-$(eval $(call flow_stages,$(GRADE_STAMPS),$(ORFS_900),$$(GRADE_SYNTH_INPUTS),$(GRADE_STAGE_INPUTS)))
+$(eval $(call flow_stages,$(GRADE_STAMPS),$(ORFS_900),$$(GRADE_SYNTH_INPUTS),$(GRADE_FLOORPLAN_INPUTS),$(GRADE_PLACE_INPUTS)))
 
 .PHONY: grade-synth grade-floorplan grade-place grade-cts grade-route grade-finish
 grade-synth: $(GRADE_STAMPS)/synth.done
@@ -67,7 +69,8 @@ period-check: $(GRADE_STAMPS)/synth.done
 	  $$(ls $(GRADE_RESULTS)/*.sdc $(GRADE_ECO_RESULTS)/*.sdc 2>/dev/null | grep -v '/1_2_yosys.sdc$$')
 
 # Failing endpoints by unit
-# Setup at SS of CLASSES_DB with the grade's period, grouped by start and end unit (scripts/timing_classes.py).
+# Setup at SS of CLASSES_DB with the grade's period and Liberty (SLVT included), grouped by start and end unit
+# (scripts/timing_classes.py).
 # With CLASSES_SPEF, routed parasitics and propagated clocks; without, placement estimates and ideal clocks.
 CLASSES_DB ?= $(GRADE_RESULTS)/3_place.odb
 CLASSES_SPEF ?=
@@ -77,7 +80,7 @@ CLASSES_OUT ?= $(GRADE)/timing_classes
 .PHONY: timing-classes
 timing-classes:
 	@mkdir -p $(CLASSES_OUT)
-	set -o pipefail; $(ORFS) TPF_CORE_PERIOD=$(GRADE_PERIOD) CLASSES_DB=$(abspath $(CLASSES_DB)) \
+	set -o pipefail; $(ORFS_900) TPF_CORE_PERIOD=$(GRADE_PERIOD) CLASSES_DB=$(abspath $(CLASSES_DB)) \
 	  CLASSES_SPEF=$(if $(CLASSES_SPEF),$(abspath $(CLASSES_SPEF))) CLASSES_SDC=$(CURDIR)/constraints/tpf_func.sdc \
 	  CLASSES_SLACK_MAX=$(CLASSES_SLACK_MAX) CLASSES_REPORT=$(abspath $(CLASSES_OUT))/paths.rpt \
 	  WORK_HOME=$(abspath $(CLASSES_OUT))/work run RUN_SCRIPT=$(CURDIR)/scripts/timing_classes.tcl \
@@ -95,11 +98,11 @@ WHATIF_OUT ?= $(GRADE)/vt_whatif
 .PHONY: vt-whatif
 vt-whatif:
 	@mkdir -p $(WHATIF_OUT)
-	set -o pipefail; $(ORFS) TPF_CORE_PERIOD=$(GRADE_PERIOD) WHATIF_DB=$(abspath $(WHATIF_DB)) \
+	set -o pipefail; $(ORFS_900) TPF_CORE_PERIOD=$(GRADE_PERIOD) WHATIF_DB=$(abspath $(WHATIF_DB)) \
 	  WHATIF_SPEF=$(if $(WHATIF_SPEF),$(abspath $(WHATIF_SPEF))) WHATIF_SDC=$(CURDIR)/constraints/tpf_func.sdc \
 	  WHATIF_TARGET=$(WHATIF_TARGET) WHATIF_FLOPS=$(WHATIF_FLOPS) WHATIF_ROUNDS=$(WHATIF_ROUNDS) \
 	  WHATIF_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  WORK_HOME=$(abspath $(WHATIF_OUT))/work ASAP7_USE_VT="RVT LVT SLVT" run RUN_SCRIPT=$(CURDIR)/scripts/vt_whatif.tcl \
+	  WORK_HOME=$(abspath $(WHATIF_OUT))/work run RUN_SCRIPT=$(CURDIR)/scripts/vt_whatif.tcl \
 	  RUN_LOG_NAME_STEM=vt_whatif | grep -E '^(vt_whatif|vt_swap|Error)'
 
 # Routed ECO of the grade's final layout

@@ -16,6 +16,9 @@ set rounds [expr {[info exists ::env(WHATIF_ROUNDS)] ? $::env(WHATIF_ROUNDS) : 3
 source [file join [file dirname [info script]] timing_load.tcl]
 set spef [expr {[info exists ::env(WHATIF_SPEF)] ? $::env(WHATIF_SPEF) : ""}]
 timing_load vt_whatif $::env(WHATIF_DB) $::env(WHATIF_SDC) $spef $::env(WHATIF_LEF)
+# A swap drops the parasitics of the swapped cell's nets, so after each round the routed parasitics are read again,
+# or the placement estimate is made again.
+set estimate [expr {$spef ne "" ? [list read_spef $spef] : "estimate_parasitics -placement"}]
 set flops [expr {[info exists ::env(WHATIF_FLOPS)] ? $::env(WHATIF_FLOPS) : 1}]
 set block [ord::get_db_block]
 
@@ -37,8 +40,9 @@ if {$flops} {
     }
   }
   puts "vt_whatif: $swapped flops and latches swapped"
+  {*}$estimate
   figures "SLVT flops"
 }
 
 # Later rounds: every non-clock cell on the paths below the target, with no cap
-vt_swap_paths $target $rounds 1.0
+vt_swap_paths $target $rounds 1.0 $estimate
