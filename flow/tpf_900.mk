@@ -20,10 +20,11 @@ export WORK_HOME = $(TPF_900_DIR)/build/tpf_900
 # specification's 25% of cells. On release 1.2's routed layout at 1.111 ns, swapping the cells of the paths below
 # +30 ps took 4.0% of cells to SLVT and brought the worst slack at SS from -80.4 to +44.2 ps, and on release 1.1's
 # placed database, the paths below +92 ps took 4.6% from -14.5 to +96.4 ps (scripts/vt_whatif.tcl, the plan's
-# Speed grade section). Fillers and decaps stay RVT and LVT.
+# Speed grade section). The fillers and decaps of all three flavours stay in the fill list, since a gap beside an
+# SLVT cell takes an SLVT filler (run 13b's fill stopped on DPL-0050 with RVT and LVT fillers alone); they are
+# physical cells, left out of the share.
 export ASAP7_USE_VT = RVT LVT SLVT
 TPF_DONT_USE = *_ASAP7_75t_SL
-override export FILL_CELLS = $(foreach flavour,R L,$(addsuffix $(flavour),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 # Settings that only the layout stages read, hashed with the floorplan, placement and clock tree stages
 include $(TPF_900_DIR)/flow/tpf_900_layout.mk
 

@@ -25,3 +25,9 @@ run 11b: walk response ECO with footprint-matched repair (DPL-0033 on resized ce
 run 11c: walk response ECO routed (wrong one-gate fixes; gatesim and equiv fail),signoff,-0.008,-0.015,0.008,0,0,9992,walk_error_eco.rst
 run 12a: walk response ECO in the release clone (setup miss on the WALK_FAULTS event),route,-0.017,-0.017,-,0,0,-,walk_error_eco.rst
 run 12: walk response ECO on release 1.1 (release 1.2),signoff,0.014,0.000,0.008,0,0,9991,release_1_2.rst
+run 13 gap: release 1.2 routed at 1.111 ns,signoff,-0.080,-6.503,0.008,0,-,-,speed_grade_900.rst
+run 13 gap: release 1.1 placed at 1.111 ns,place,-0.015,-0.015,-,-,-,-,speed_grade_900.rst
+run 13a: grade placed (swap judged stale parasitics),place,0.086,0.000,-,-,-,13165,speed_grade_900.rst
+run 13b: grade placed,place,0.102,0.000,-,-,-,13165,speed_grade_900.rst
+run 13b: grade after the tree,cts,0.037,0.000,0.011,-,-,-,speed_grade_900.rst
+run 13b: grade at global route,grt,0.029,0.000,0.012,0,-,-,speed_grade_900.rst
