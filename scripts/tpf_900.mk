@@ -107,8 +107,9 @@ vt-whatif:
 
 # Routed ECO of the grade's final layout
 # flow/eco.tcl, release 1.1's routed ECO script, on the grade's database with the grade's settings and the margins of
-# scripts/eco.mk, into the variant eco beside the grade's own results. Pins known in advance are read from
-# GRADE_ECO_ACCESS_PINS.
+# scripts/eco.mk, into the variant eco beside the grade's own results. Its repair may use SLVT cells (TPF_DONT_USE
+# empty), whose swaps fix setup without moving a cell; the share stays well inside the 25% that make slvt-check
+# holds. Pins known in advance are read from GRADE_ECO_ACCESS_PINS.
 GRADE_ECO_RESULTS := $(GRADE)/results/asap7/tpf/eco
 GRADE_ECO_LOG := $(GRADE)/logs/asap7/tpf/eco/6_0_eco.log
 GRADE_ECO_ENV := ECO_INPUT_DB=$(abspath $(GRADE_RESULTS)/6_final.odb) ECO_INPUT_SDC=$(abspath $(GRADE_RESULTS)/6_final.sdc) \
@@ -122,7 +123,7 @@ $(GRADE_STAMPS)/eco.hash: FORCE
 
 $(GRADE_STAMPS)/eco.done: $(GRADE_STAMPS)/finish.done $(GRADE_STAMPS)/eco.hash
 	$(ORFS_900) FLOW_VARIANT=eco clean_finish
-	$(call eco_with_retries,$(ORFS_900) FLOW_VARIANT=eco,$(GRADE_ECO_ENV),flow/eco.tcl,$(GRADE_ECO_LOG),$${GRADE_ECO_ACCESS_PINS:-})
+	$(call eco_with_retries,$(ORFS_900) FLOW_VARIANT=eco TPF_DONT_USE=,$(GRADE_ECO_ENV),flow/eco.tcl,$(GRADE_ECO_LOG),$${GRADE_ECO_ACCESS_PINS:-})
 	test -s $(GRADE_ECO_RESULTS)/6_1_fill.odb
 	cp $(GRADE_ECO_RESULTS)/6_1_fill.sdc $(GRADE_ECO_RESULTS)/6_final.sdc
 	cp $(GRADE_RESULTS)/1_2_yosys.v $(GRADE_ECO_RESULTS)/1_2_yosys.v
