@@ -295,3 +295,17 @@ with global-route parasitics::
     tns max 0.0
 
 +29.3 ps is above the +26 ps gate, with no overflow, so detailed routing started.
+
+Detailed routing (``do-5_2_route``) took 40 minutes on six threads, beside the release run, from 34,456 violations
+after the first iteration to none::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+
+The fill step then stopped::
+
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+The grade's settings had kept only the RVT and LVT fillers, and a gap beside an SLVT cell needs an SLVT filler for its
+implant. The fill list now holds all three flavours (fillers and decaps are left out of the SLVT share), and the run
+went on from the routed database.

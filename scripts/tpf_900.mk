@@ -152,13 +152,21 @@ GRADE_LAYOUT := SCAN_DB=$(GRADE_FINAL).odb SCAN_BUILT= CLOCK_DB=$(GRADE_FINAL).o
   PLACED_DB=$(CURDIR)/$(GRADE_RESULTS)/3_place.odb IR_ACTIVITY=$(CURDIR)/$(GRADE)/signoff/activity/activity.tcl \
   IR_CORE_PERIOD=$(GRADE_PERIOD) RESET_DESIGN=$(GRADE)/design.json CHECK_OUT=$(GRADE) CHECK_ORFS="$(ORFS_900)"
 
-.PHONY: signoff-900
+GRADE_CHECKS ?= scan-shift clock-check slvt-check ir-check utilization-check reset-check reset-check-netlist
+
+.PHONY: signoff-900 grade-checks
 signoff-900: $(GRADE_STAMPS)/eco.done $(STAMPS)/walk_error.done $(GRADE_FAULTS)
 	@set -o pipefail; status=0; \
 	$(MAKE) --no-print-directory pin-reference-check || status=1; \
 	signoff run signoff/tpf_900.toml --out $(GRADE)/signoff $(SIGNOFF_ARGS) > $(GRADE)/signoff.log 2>&1 || status=1; \
 	cat $(GRADE)/signoff.log; \
-	for check in scan-shift clock-check slvt-check ir-check utilization-check reset-check reset-check-netlist; do \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+
+# The project's own scripts on the grade's final layout (GRADE_CHECKS names a subset)
+grade-checks:
+	@status=0; \
+	for check in $(GRADE_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(GRADE_LAYOUT) || { status=1; echo "FAIL $$check"; }; \
 	done; \
