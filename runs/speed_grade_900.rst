@@ -309,3 +309,37 @@ The fill step then stopped::
 The grade's settings had kept only the RVT and LVT fillers, and a gap beside an SLVT cell needs an SLVT filler for its
 implant. The fill list now holds all three flavours (fillers and decaps are left out of the SLVT share), and the run
 went on from the routed database.
+
+The final report's extraction of the routed layout read +7.9 ps of setup at SS and +3.2 ps of hold at FF, four
+data pins over Liberty's 320 ps of slew (up to 336.4 ps) and sixteen register clock pins over the ECO's 55 ps
+target at TT (up to 67.4 ps, on four pool-place leaves), so 21.4 ps of the global-route estimate went in extraction
+(25.8 ps in release 1.1's flow). The routed ECO (``make grade-eco``, ``flow/eco.tcl`` with the grade's inputs, 31
+minutes with the final report and GDS) split the four leaves, buffered ten nets for slew, swapped one cell to SLVT
+for setup and routed 519 nets again (15 new or changed cells, 188 cells within 2 um)::
+
+    eco: clock leaves split, worst register clock pin slew 54.9 ps at typical (...), 0 over 55 ps
+    eco: after repair, changed nets estimated, worst setup slack 31.5 ps, worst hold slack 3.2 ps
+
+The sign-off command on the ECO's layout, every check but the bench-based ones (``--only`` without bench, coverage,
+mutants and faults, 18 minutes), with its own ``--out``::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  electrical, clocks, corners, parasitics, sdc, constrained, exceptions, power, ir, routing, drc, lvs,
+          equiv, structure, crossings, rtl, size, placement, macros, grid, design, lock
+    FAIL  gatesim      22 of 24 items passed
+          fail synth/test=directed: fails from seed1, seed2, seed3, ones: ... traffic with second responses: bench
+          error: no second response with waiters left in the pool, or none on a reused entry
+          fail final/test=directed: (the same)
+    figures: power_mw=59.252 period_ns=1.111 setup_slack_ns=0.019891 hold_slack_ns=0.003729
+
+Setup +19.9 ps at SS, hold +3.7 ps at FF. The netlists fail only the ``directed`` run's reach check that the RTL
+fails (The grade's bench, above); the other eleven runs pass on the synthesized and the routed netlist from every
+start, MBIST among them. Power at TT on the sustained workload is 59.25 mW against release 1.2's 54.56 mW (the SRAMs
+40.57 mW against 37.59 mW), leakage 1.609 mW against 1.571 mW.
+
+The project's own scripts on the same layout (``make grade-checks``) all passed: 16 chains of 772 and 773 flops with 2
+lockup latches, 32 of 32 shift runs; ``core_clk`` skew 52.8 ps at SS, 41.8 ps at TT and 38.1 ps at FF, insertion 374.4
+to 427.2 ps at SS; SLVT 3.9% of the final netlist's cells (2,459); utilization 52.5% placed and 56.6% routed; reset
+simulation 75 of 75 on the RTL and 76 of 76 on the routed netlist. IR was left to the release run, which records the
+workload's activity.

@@ -5,7 +5,8 @@ request into a remote page, endpoint ID and permissions through a 4-way, 256-set
 table on a miss through a miss queue that merges requests to one page, and walks ahead of strided requesters found by
 a 256-stream detector. Invalidations advance an epoch and scan the cache. A March C- memory BIST covers all twelve
 SRAMs, reached through a 1149.1 TAP, and a register-ring node gives access to its registers. It is built flat in ASAP7
-at 830 MHz (1.205 ns) in an L-shaped outline.
+at 830 MHz (1.205 ns) in an L-shaped outline. A second product, the 900 MHz grade (1.111 ns), has the same function,
+outline and pins and drops in where release 1.2 sits (Design plan, Speed grade).
 
 <img src="runs/tpf_routed.png" alt="Routed tpf" width="480">
 
@@ -46,6 +47,36 @@ layout) and by `signoff run --release` on both configurations. Release 1.1's fig
 | no control output unknown after reset, TCK stopped too | 75 of 75 checks on the patched RTL, 76 of 76 on the routed netlist | run 12, f007bdb | `make reset-check`, `make reset-check-netlist` |
 | DRC and LVS | 0 judged markers in the 77 of 384 windows that the deck ran on; markers in the rules that stock blocks break too (137,035) are not judged; router rules clean over the whole die; LVS clean | run 12, f007bdb | sign-off `drc`, `routing`, `lvs` |
 | bench, coverage 90%, mutants 85% of 30 and 70% of 20, review cases planted in copies | on the patched copy: all twelve runs pass; 99.2% lines, 95.4% branches; 29 of 30 and 20 of 20 (the second walk response is caught now); the stray-response case planted in a copy is caught. Release 1.1's 16 review cases are caught on its own configuration | run 12, f007bdb | sign-off `bench`, `coverage`, `mutants`, `faults` |
+
+## 900 MHz grade
+
+The grade is release 1.2's function built again by the same flow with `core_clk` at 1.111 ns (`flow/tpf_900.mk`,
+`signoff/tpf_900.toml`, the specification's limits in `signoff/tpf_900.limits.toml`). SLVT cells go only onto the
+paths below a target after placement and after the clock tree (`flow/vt_swap.tcl`); no RTL change was needed. Figures
+come from run 13b, the development run of the grade (`runs/speed_grade_900.rst`), whose stages' inputs equal those of commit bcfde71;
+the release run's figures replace them in `runs/release_1_3.rst`.
+
+| target (the grade's limit) | measured | run, commit | where |
+|---|---|---|---|
+| `signoff run` in all four modes | not signed off: every check but the bench-based ones passes, and the bench's `directed` run fails its own reach check on the grade's RTL and netlists (below) | run 13b, bcfde71 | `runs/speed_grade_900.rst` |
+| 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV, 36 ps uncertainty, setup in every mode | +19.9 ps at SS, +171 ps at TT, +239 ps at FF | run 13b, bcfde71 | sign-off `slack` |
+| hold at SS, TT and FF in every mode | worst +3.7 ps (FF) | run 13b, bcfde71 | sign-off `slack` |
+| drop-in for release 1.2: ports, pins, pin order and outline equal | equal (`frozen` against release 1.2's final database); all 477 pins compared at the floorplan | run 13b, bcfde71 | sign-off `frozen`, `flow/pin_check.tcl` |
+| slew, capacitance, fanout, clock-pin slew | pass | run 13b, bcfde71 | sign-off `electrical`, `clocks` |
+| `core_clk` skew at most 60 ps and insertion at most 500 ps at SS, TT and FF | skew 52.8 ps at SS, 41.8 ps at TT, 38.1 ps at FF; insertion 374.4 to 427.2 ps at SS | run 13b, bcfde71 | `make clock-check` |
+| SLVT at most 25% of cells | 3.9% (2,459 cells of the routed netlist) | run 13b, bcfde71 | `make slvt-check` |
+| 16 chains within 2% of the mean, lockups at every crossing and nowhere else, shift | 772 and 773 flops, 2 lockups on chain 7, 32 of 32 shift runs | run 13b, bcfde71 | `make scan-check`, `make scan-shift` |
+| 52% starting utilization on the L | 52.5% placed, 56.6% routed | run 13b, bcfde71 | `make utilization-check` |
+| no control output unknown after reset | 75 of 75 on the RTL, 76 of 76 on the routed netlist | run 13b, bcfde71 | `make reset-check`, `make reset-check-netlist` |
+| power at TT on the sustained workload | 59.25 mW (release 1.2: 54.56 mW), leakage 1.609 mW (1.571 mW) | run 13b, bcfde71 | sign-off `power` |
+| static IR within 2.4% at the simulated workload | 1.14% | run 13b, bcfde71 | sign-off `ir` |
+| MBIST within 4,000 core cycles on the final netlist | every run but `directed` passes on both netlists from every start | run 13b, bcfde71 | sign-off `gatesim` |
+
+The bench: the locked bench with the walk response ECO's bench patch, on the grade's copy at 1.111 ns, passes 11 of
+its 12 runs. `directed` fails its own check that the stray-pair scene reached a second response on a reused entry
+(0 such responses at 1.111 ns, 2 at 1.205 ns): the bench takes its period from the design description, which moves
+the ring and TAP clocks against the core clock and so the random traffic. The RTL is release 1.2's, cycle for cycle.
+The grade may not change the bench, so the run stays a listed miss, and with it the grade is not signed off.
 
 ## Status
 
