@@ -148,13 +148,18 @@ from. `make eco` still builds it, and `signoff/tpf.toml` still signs it off. Rel
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the bench of the ECO's patched copy, the flow through placement, flow checks, scan checks, the check scripts on bad inputs (quick set), early sign-off and floorplan targets |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the bench of the ECO's patched copy, the flow through placement, flow checks, scan checks, the check scripts on bad inputs (quick set), early sign-off and floorplan targets, and the 900 MHz grade's synthesis with its constraints checked on the synthesized netlist and its period check (its bench too, once the grade's RTL differs from release 1.2's) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS; each reruns only when the content of its inputs changes; a change to `design.json`, the RTL, the constraints, `flow/config.mk`, `floorplan.mk` or `route.mk` reruns them all, and one to `flow/clock_tree.mk` the flow from the clock tree |
 | `make eco` | the routed ECO of the flow's final layout into `build/tpf/results/asap7/tpf/eco`, release 1.1's layout: slow clock leaves split, slew, setup and hold repaired, and only the changed nets, the nets of cells within 2 um of a changed cell and the nets named in `scripts/eco.mk` routed again (`runs/closure.rst`, Run 10) |
 | `make walk-error` | the walk response ECO of release 1.1's layout into `build/tpf/results/asap7/tpf/walk_error`, release 1.2's layout: the patched copy of `eco/` synthesized with the frozen settings, the changed registers found and patched (`flow/eco_patch.py`), new cells repaired, and the changed nets and the nets of cells within 2 um of a new cell routed again (`scripts/walk_error.mk`, `runs/walk_error_eco.rst`) |
 | `make walk-error-copy`, `make walk-error-bench` | the patched copy of the released RTL and bench under `build/tpf/walk_error`, and its bench under the ECO's configuration |
-| `make signoff` | both layouts, then `signoff run` on `signoff/tpf.toml` (release 1.1's layout) and on `signoff/tpf_walk_error.toml` (the ECO's) side by side, then the project's own scripts on the ECO's layout; fails if any of them fails (`SIGNOFF_ARGS=--record` records the figures) |
-| `make handoff` | the hand-off views of the ECO's layout into `build/tpf/handoff` (`doc/integration.rst`, Hand-off views); fails when a view is missing, empty or unreadable |
+| `make -j2 signoff` | both products side by side: `signoff-830` (release 1.1's and release 1.2's layouts, `signoff run` on `signoff/tpf.toml` and `signoff/tpf_walk_error.toml`, then the project's own scripts on release 1.2's layout) and `signoff-900` (the grade's layout, `signoff run` on `signoff/tpf_900.toml`, the pin table against release 1.2's final database, then the own scripts on the grade's layout); fails if any of them fails (`SIGNOFF_ARGS=--record` records the figures) |
+| `make -j2 handoff` | the hand-off views of both products, release 1.2's into `build/tpf/handoff` (`handoff-830`) and the grade's into `build/tpf_900/handoff` (`handoff-900`) (`doc/integration.rst`, Hand-off views); fails when a view is missing, empty or unreadable |
+| `make -j2 release-830`, `make -j2 release-900` | one product from a clean checkout: its sign-off, own scripts and hand-off (the grade's builds release 1.2's layout too, for its pins) |
+| `make grade-place`, `grade-cts`, `grade-route`, `grade-finish`, `grade-eco` | the grade's flow stages into `build/tpf_900`, from a copy of the released RTL with the walk response ECO's patch (`make grade-copy`), and its routed ECO (`flow/eco.tcl` with the grade's inputs) |
+| `make grade-bench`, `make grade-checks` | the locked bench on the grade's copy at 1.111 ns, and the project's own scripts on the grade's final layout |
+| `make period-check`, `make pin-reference-check` | no 1205 ps period in the grade's settings, design description and written constraints; the committed pin table against release 1.2's final database |
+| `make timing-classes`, `make vt-whatif` | failing endpoints of a database at the grade's period grouped by unit, and the SLVT estimate on a database (`runs/speed_grade_900.rst`) |
 | `make bench` | `signoff run signoff/tpf.toml --only lock,design,bench` |
 | `make placement-report` | long nets between the legs, placed setup at SS, the congestion estimate and the unit picture of the placed design |
 | `make scan-check`, `make scan-shift` | chain balance and lockups, and the scan shift simulation (placed design, or `SCAN_DB`) |
@@ -179,10 +184,10 @@ the routed ECO took 23 minutes (11 of them in detailed route), the sign-off comm
 | `sim/` | behavioural models of the three SRAM macros, with the cell faults that the `mbist` bench run plants (locked) |
 | `model/` | Murphi models of the protocol and of the lookup pipeline (`make model`) |
 | `constraints/` | SDC by mode: `func`, `shift`, `capture`, `mbist` |
-| `flow/` | ORFS configuration and the block's Tcl: scan swap and stitching, floorplan, placement by data flow, clock tree, power grid, routed ECO, and the walk response ECO's patch builder and routing session |
+| `flow/` | ORFS configuration and the block's Tcl: scan swap and stitching, floorplan, placement by data flow, clock tree, power grid, routed ECO, the walk response ECO's patch builder and routing session, and the 900 MHz grade's settings (`tpf_900.mk`, `tpf_900_layout.mk`), SLVT swap and pin table |
 | `scripts/` | the project's own checks, the hand-off views and the CI steps |
 | `tests/cases/` | inputs written for the project's tests: the four-state reset simulation, the scan shift simulation, bad inputs for the check scripts, and the review cases that sign-off plants in copies (`faults/`) |
-| `signoff/` | sign-off configurations of release 1.1's layout and of the ECO's, the settings they share, and the specification's locked limits (a pending list stands here while an item is open) |
+| `signoff/` | sign-off configurations of release 1.1's layout, of the ECO's and of the 900 MHz grade, the settings they share, and the specification's locked limits of both products (a pending list stands here while an item is open) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), scan chains, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
