@@ -374,9 +374,11 @@ check expects the named run to fail on it.
        runs.
      - medium
      - An RTL patch for the grade may only move logic across existing registers, duplicate registers or decide a
-       cycle earlier; a class that needs another stage stays a listed miss. No RTL patch is planned (Design plan,
+       cycle earlier; a class that needs another stage stays a listed miss. No RTL patch was needed (Design plan,
        Speed grade).
-     - the locked bench with the walk response ECO's bench patch on the grade's copy (``make grade-bench``)
+     - the locked bench with the walk response ECO's bench patch on the grade's copy (``make grade-bench``): the
+       hit latency, acknowledge and BIST counts hold; the ``directed`` run fails its own stray-pair reach check at
+       1.111 ns, a listed miss of the grade (runs/speed_grade_900, The grade's bench)
    * - G5
      - Both routed ECOs read ``ECO_ACCESS_PINS``, so the pins given to the walk response ECO would reroute two nets
        of release 1.1's layout in one make; and at 1.6 times release 1.2's clean-checkout times, three layouts with
