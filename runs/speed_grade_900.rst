@@ -343,3 +343,29 @@ lockup latches, 32 of 32 shift runs; ``core_clk`` skew 52.8 ps at SS, 41.8 ps at
 to 427.2 ps at SS; SLVT 3.9% of the final netlist's cells (2,459); utilization 52.5% placed and 56.6% routed; reset
 simulation 75 of 75 on the RTL and 76 of 76 on the routed netlist. IR was left to the release run, which records the
 workload's activity.
+
+The bench-based checks on the grade (``--only lock,design,bench,coverage,mutants,faults``, its own ``--out``) end on
+the same run: coverage and mutants need every run to pass and stop with an error, and the nine review cases that name
+the ``directed`` run can catch nothing there::
+
+    OPEN  bench        16 of 17 items passed
+    ERROR coverage     error run: run test=directed of tpf_tb does not pass: ...
+    ERROR mutants      error run: with no mutant on, run test=directed of tpf_tb does not pass on the RTL as Yosys reads it
+    FAIL  faults       8 of 17 items passed
+          fail s1_stray_response_wakes: bench:run/test=directed fails without the fault too, so it can catch nothing
+
+The eight cases that name other runs are caught. Of the nine that name ``directed``, six made another run fail
+(``miss_bursts``, ``core_reset``, ``workload``, ``invalidation``); the configuration still names ``directed`` for
+them, as release 1.2's does. These items stand in ``signoff/pending`` with their reasons.
+
+Release run (run 13)
+--------------------
+
+``make -j2 signoff SIGNOFF_ARGS=--record`` then ``make -j2 handoff`` started in a fresh clone at commit bcfde71 at
+18:47, with an empty build folder and no access-pin list for any routed ECO. Both products' flows went side by side on
+six threads each. Release 1.1's databases through the tree came out equal byte for byte to those of release 1.2's
+build (``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``), and the grade's through the tree equal
+to run 13b's. At 20:03 and 20:35 the kernel's out-of-memory killer stopped both detailed routes (13.5 GB each), while
+two release-mode sign-off runs of the development build ran beside them; those were stopped, and the release run
+went on at 20:36 from its stamps, rerunning the routing stage of both products. It had not ended when this record
+was written, so release 1.3 is not recorded here.

@@ -76,13 +76,25 @@ The bench: the locked bench with the walk response ECO's bench patch, on the gra
 its 12 runs. `directed` fails its own check that the stray-pair scene reached a second response on a reused entry
 (0 such responses at 1.111 ns, 2 at 1.205 ns): the bench takes its period from the design description, which moves
 the ring and TAP clocks against the core clock and so the random traffic. The RTL is release 1.2's, cycle for cycle.
-The grade may not change the bench, so the run stays a listed miss, and with it the grade is not signed off.
+The grade may not change the bench, so the run stays a listed miss, and with it the grade is not signed off. Coverage
+and mutants need every run to pass and are not judged on the grade, and the nine review cases that name `directed`
+can catch nothing there (the eight that name other runs are caught); these items stand in `signoff/pending`.
 
 ## Status
 
 Signed off: release 1.2. `make signoff` from a clean checkout ends SIGNOFF PASS on tpf-walk_error, the ECO's layout,
 and on tpf, release 1.1's layout, in all four modes, with every own script passing on the ECO's layout, and `signoff
-run --release` agrees on both (`runs/release_1_2.rst`). No pending list stands.
+run --release` agrees on both (`runs/release_1_2.rst`). Those figures are release 1.2's record of commit f007bdb.
+Since then the period became one setting for each product; release 1.1's databases rebuilt at commit bcfde71 through
+the clock tree are equal byte for byte to release 1.2's build (`runs/speed_grade_900.rst`, Release run), and the
+rest of that rebuild, and its sign-off, had not ended when this README was written.
+
+Not signed off: the 900 MHz grade. Its layout (run 13b) passes every check of the sign-off command that does not
+rest on the bench, and every own script, with +19.9 ps of setup at SS and +3.7 ps of hold at FF; the bench's
+`directed` run fails its own reach check at 1.111 ns, and with it coverage, mutants and nine review cases are open
+(`signoff/pending`, the only pending list, holds the grade's rows alone). Release 1.3, the release of both products
+from one clean checkout, is not made yet: its run (run 13) lost both detailed routes to the out-of-memory killer
+and was resumed.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with its review table, the two Murphi models, the
 full RTL at 40 miss-queue entries (frozen, see below), the self-checking testbench with coverage and mutants above
