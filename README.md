@@ -110,7 +110,7 @@ make applies to a copy; `flow/eco_patch.py` finds the 83 changed register inputs
 layout. Every own script is seen to fail on bad inputs (`make selftest`). CI (`.ci/run`, which runs `make ci`)
 passed on clean checkouts of commits e55bfb4, 4a01c33, c8314ad and ce18aa5 (release 1.0) in 26, 23, 23 and 24
 minutes, on 9411185 (release 1.1) and f9f7672 in 23 and 26 minutes, and on f9fa4f8 (the ECO) and d9b38f5 (release
-1.2) in 23 minutes each. On
+1.2) in 23 minutes each, and on 28b3c88 (the 900 MHz grade's flow and checks) in 34 minutes beside the release run. On
 c7c74de it had failed once: the patch's self-test cases ran in the quick set without the ECO's inputs.
 
 Known weaknesses: one mutant survives on the patched copy, an inverted clock on an idle pool place, argued equivalent
@@ -128,7 +128,17 @@ first session (two scan-enable pins in run 11c, one of them again in run 12a), a
 pins from the start (`ECO_ACCESS_PINS`); from a clean checkout without them `make` retries in fresh sessions. Its 12
 removed gates are named in the ECO's `[frozen]` exceptions, as the patch's report gave them. The release's setup
 margin at SS is 13.6 ps and its hold margin at FF 7.7 ps, and the ECO swapped 48 cells of release 1.1's layout to
-the other threshold voltage.
+the other threshold voltage. The walk response ECO's pins are now given as `WALK_ERROR_ACCESS_PINS`, and release
+1.2's record names the old variable.
+
+The 900 MHz grade: its bench miss above; its hold margin at FF is 3.7 ps and its setup margin at SS 19.9 ps, from a
+global-route estimate of +29.3 ps that passed the +26 ps gate by 3.3 ps; hold repair after the tree cost one input
+path from the south edge 40 ps (two HB4 hold buffers against the full derate on an input's clock); the SLVT swap
+judges paths with the flow's own estimates in one corner's session, and its first version read stale parasitics
+(run 13a); run 13b's route, fill and
+finish were run by hand from the flow's own targets and their stamps set after, so only the release run shows the
+whole grade built by `make` alone; the per-product targets (`release-830`, `release-900`) have not been timed alone
+from a clean checkout; IR at 1.25 times the heavier load and the hand-off views of the grade have not been run yet.
 
 ## Release 1.2
 
