@@ -31,3 +31,4 @@ run 13a: grade placed (swap judged stale parasitics),place,0.086,0.000,-,-,-,131
 run 13b: grade placed,place,0.102,0.000,-,-,-,13165,speed_grade_900.rst
 run 13b: grade after the tree,cts,0.037,0.000,0.011,-,-,-,speed_grade_900.rst
 run 13b: grade at global route,grt,0.029,0.000,0.012,0,-,-,speed_grade_900.rst
+run 13b: grade after its routed ECO (bench directed open),signoff,0.020,0.000,0.004,0,0,10038,speed_grade_900.rst

@@ -367,5 +367,10 @@ six threads each. Release 1.1's databases through the tree came out equal byte f
 build (``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``), and the grade's through the tree equal
 to run 13b's. At 20:03 and 20:35 the kernel's out-of-memory killer stopped both detailed routes (13.5 GB each), while
 two release-mode sign-off runs of the development build ran beside them; those were stopped, and the release run
-went on at 20:36 from its stamps, rerunning the routing stage of both products. It had not ended when this record
-was written, so release 1.3 is not recorded here.
+went on at 20:36 from its stamps, rerunning the routing stage of both products. By 22:00 both flows had routed and
+finished: release 1.1's flow layout (``6_final.odb`` and ``6_final.v``) was equal byte for byte to release 1.2's
+build, and the grade's flow layout and the layout after its routed ECO were equal byte for byte to run 13b's, whose
+routing, fill and finish had been run by hand from the flow's own targets. A release-mode sign-off of tpf-walk_error
+in the development build, started at 21:25 beside the release run, was stopped by a memory guard when less than 3 GB
+were left. The release run had not reached its sign-off when this record was written, so release 1.3 is not
+recorded here.

@@ -85,9 +85,9 @@ can catch nothing there (the eight that name other runs are caught); these items
 Signed off: release 1.2. `make signoff` from a clean checkout ends SIGNOFF PASS on tpf-walk_error, the ECO's layout,
 and on tpf, release 1.1's layout, in all four modes, with every own script passing on the ECO's layout, and `signoff
 run --release` agrees on both (`runs/release_1_2.rst`). Those figures are release 1.2's record of commit f007bdb.
-Since then the period became one setting for each product; release 1.1's databases rebuilt at commit bcfde71 through
-the clock tree are equal byte for byte to release 1.2's build (`runs/speed_grade_900.rst`, Release run), and the
-rest of that rebuild, and its sign-off, had not ended when this README was written.
+Since then the period became one setting for each product; release 1.1's flow layout rebuilt at commit bcfde71 is
+equal byte for byte to release 1.2's build (`runs/speed_grade_900.rst`, Release run), and the rest of that rebuild,
+and its sign-off, had not ended when this README was written.
 
 Not signed off: the 900 MHz grade. Its layout (run 13b) passes every check of the sign-off command that does not
 rest on the bench, and every own script, with +19.9 ps of setup at SS and +3.7 ps of hold at FF; the bench's
@@ -110,7 +110,7 @@ make applies to a copy; `flow/eco_patch.py` finds the 83 changed register inputs
 layout. Every own script is seen to fail on bad inputs (`make selftest`). CI (`.ci/run`, which runs `make ci`)
 passed on clean checkouts of commits e55bfb4, 4a01c33, c8314ad and ce18aa5 (release 1.0) in 26, 23, 23 and 24
 minutes, on 9411185 (release 1.1) and f9f7672 in 23 and 26 minutes, and on f9fa4f8 (the ECO) and d9b38f5 (release
-1.2) in 23 minutes each, and on 28b3c88 (the 900 MHz grade's flow and checks) in 34 minutes beside the release run. On
+1.2) in 23 minutes each, and on 28b3c88 (the 900 MHz grade's flow and checks) and fc6f82d in 34 and 28 minutes beside the release run. On
 c7c74de it had failed once: the patch's self-test cases ran in the quick set without the ECO's inputs.
 
 Known weaknesses: one mutant survives on the patched copy, an inverted clock on an idle pool place, argued equivalent
@@ -136,8 +136,8 @@ global-route estimate of +29.3 ps that passed the +26 ps gate by 3.3 ps; hold re
 path from the south edge 40 ps (two HB4 hold buffers against the full derate on an input's clock); the SLVT swap
 judges paths with the flow's own estimates in one corner's session, and its first version read stale parasitics
 (run 13a); run 13b's route, fill and
-finish were run by hand from the flow's own targets and their stamps set after, so only the release run shows the
-whole grade built by `make` alone; the per-product targets (`release-830`, `release-900`) have not been timed alone
+finish were run by hand from the flow's own targets and their stamps set after (the release run's `make` built the
+same layout, equal byte for byte, before and after the routed ECO); the per-product targets (`release-830`, `release-900`) have not been timed alone
 from a clean checkout; IR at 1.25 times the heavier load and the hand-off views of the grade have not been run yet.
 
 ## Release 1.2
