@@ -372,5 +372,10 @@ finished: release 1.1's flow layout (``6_final.odb`` and ``6_final.v``) was equa
 build, and the grade's flow layout and the layout after its routed ECO were equal byte for byte to run 13b's, whose
 routing, fill and finish had been run by hand from the flow's own targets. A release-mode sign-off of tpf-walk_error
 in the development build, started at 21:25 beside the release run, was stopped by a memory guard when less than 3 GB
-were left. The release run had not reached its sign-off when this record was written, so release 1.3 is not
-recorded here.
+were left. The release run then stopped in both routed ECOs' GDS merge::
+
+    ERROR: RuntimeError: Unable to open file: .../results/asap7/tpf/eco//6_final.def (errno=2) in Layout.read
+
+Each ECO called the flow once with the final report and the GDS merge as two goals, and under ``make -j2`` the flow
+ran them side by side, so the merge read ``6_final.def`` before the report had written it. The three routed ECOs now
+call the two goals one after the other. The fix came after the release run, so release 1.3 is not recorded here.

@@ -63,14 +63,16 @@ define eco_with_retries
 	done; exit 1
 endef
 
-# The final report and the GDS merge of the variant then run as they do for the flow's own results.
+# The final report and the GDS merge of the variant then run as they do for the flow's own results, one after the
+# other: under make -j2 one call with both goals ran the merge before the report had written 6_final.def.
 $(STAMPS)/eco.done: $(STAMPS)/finish.done $(STAMPS)/eco.hash
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) clean_finish
 	$(call eco_with_retries,$(ORFS) FLOW_VARIANT=$(ECO_VARIANT),$(ECO_ENV),flow/eco.tcl,$(ECO_LOG),$${TPF_ECO_ACCESS_PINS:-})
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	touch $@
 
 eco: $(STAMPS)/eco.done

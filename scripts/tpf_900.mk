@@ -127,7 +127,8 @@ $(GRADE_STAMPS)/eco.done: $(GRADE_STAMPS)/finish.done $(GRADE_STAMPS)/eco.hash
 	test -s $(GRADE_ECO_RESULTS)/6_1_fill.odb
 	cp $(GRADE_ECO_RESULTS)/6_1_fill.sdc $(GRADE_ECO_RESULTS)/6_final.sdc
 	cp $(GRADE_RESULTS)/1_2_yosys.v $(GRADE_ECO_RESULTS)/1_2_yosys.v
-	$(ORFS_900) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS_900) FLOW_VARIANT=eco do-6_report
+	$(ORFS_900) FLOW_VARIANT=eco do-gds
 	touch $@
 
 .PHONY: grade-eco

@@ -84,7 +84,8 @@ $(STAMPS)/walk_error.done: $(STAMPS)/walk_error_patch.done $(STAMPS)/walk_error_
 	$(call eco_with_retries,$(WALK_ERROR_ORFS),$(WALK_ERROR_ENV),flow/eco_walk_error.tcl,$(WALK_ERROR_LOG),$${WALK_ERROR_ACCESS_PINS:-})
 	test -s $(WALK_ERROR_RESULTS)/6_1_fill.odb
 	cp $(WALK_ERROR_RESULTS)/6_1_fill.sdc $(WALK_ERROR_RESULTS)/6_final.sdc
-	$(WALK_ERROR_ORFS) do-6_report do-gds
+	$(WALK_ERROR_ORFS) do-6_report
+	$(WALK_ERROR_ORFS) do-gds
 	touch $@
 
 .PHONY: walk-error-synth walk-error-patch walk-error

@@ -94,7 +94,7 @@ rest on the bench, and every own script, with +19.9 ps of setup at SS and +3.7 p
 `directed` run fails its own reach check at 1.111 ns, and with it coverage, mutants and nine review cases are open
 (`signoff/pending`, the only pending list, holds the grade's rows alone). Release 1.3, the release of both products
 from one clean checkout, is not made yet: its run (run 13) lost both detailed routes to the out-of-memory killer
-and was resumed.
+and was resumed, then stopped at the routed ECOs' GDS merge, which `make -j2` ran beside the final report.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with its review table, the two Murphi models, the
 full RTL at 40 miss-queue entries (frozen, see below), the self-checking testbench with coverage and mutants above
@@ -138,7 +138,9 @@ judges paths with the flow's own estimates in one corner's session, and its firs
 (run 13a); run 13b's route, fill and
 finish were run by hand from the flow's own targets and their stamps set after (the release run's `make` built the
 same layout, equal byte for byte, before and after the routed ECO); the per-product targets (`release-830`, `release-900`) have not been timed alone
-from a clean checkout; IR at 1.25 times the heavier load and the hand-off views of the grade have not been run yet.
+from a clean checkout; IR at 1.25 times the heavier load and the hand-off views of the grade have not been run yet;
+`make -j2 signoff` stopped in the release run at the routed ECOs' GDS merge, which ran beside the final report, and
+the fix (the two goals called in turn) has not yet been through a whole run.
 
 ## Release 1.2
 
