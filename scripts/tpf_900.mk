@@ -174,10 +174,13 @@ grade-checks:
 	exit $$status
 
 # Hand-off views of the grade, into its own folder
+# The paths are absolute: variables given on make's command line reach the flow's own make, which runs the OpenROAD
+# sessions from the flow's folder, and they override the absolute paths that each session is given.
 .PHONY: handoff-900
 handoff-900: $(GRADE_STAMPS)/eco.done
-	$(MAKE) --no-print-directory handoff-views HANDOFF=$(GRADE)/handoff HANDOFF_WORK=$(GRADE)/handoff_work \
-	  HANDOFF_DB=$(GRADE_ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(GRADE_ECO_RESULTS)/6_final.gds \
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(abspath $(GRADE)/handoff) \
+	  HANDOFF_WORK=$(abspath $(GRADE)/handoff_work) HANDOFF_DB=$(abspath $(GRADE_ECO_RESULTS)/6_final.odb) \
+	  HANDOFF_GDS=$(abspath $(GRADE_ECO_RESULTS)/6_final.gds) \
 	  HANDOFF_CONFIG=flow/tpf_900.mk HANDOFF_PERIOD=$(GRADE_PERIOD) HANDOFF_BUILT=
 
 # Each product from a clean checkout, with its sign-off, own scripts and hand-off: make -j2 release-830 or
