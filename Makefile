@@ -217,20 +217,22 @@ SIGNOFF_LAYOUT := SCAN_DB=$(WALK_ERROR_FINAL).odb CLOCK_DB=$(WALK_ERROR_FINAL).o
   RESET_DESIGN=$(WALK_ERROR)/design.json
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command. The two runs go side by side, each with
-# its own log, which is printed when both have ended. Each run takes SIGNOFF_JOBS cores: under make -j2 signoff the
-# grade's run goes beside these two, and with every run on all 15 cores the three left 9 GB of 48 free within three
-# minutes and stalled the machine.
+# its own log, which is printed when both have ended. Under make -j2 signoff the grade's run would go beside these
+# two: with every run on all 15 cores the three left 9 GB of 48 free within three minutes and stalled the machine,
+# and on 5 cores each 5 GB within eight. So each run takes SIGNOFF_JOBS cores and waits for one of two slots
+# (scripts/signoff_slot.sh).
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 7
+SIGNOFF_RUN = scripts/signoff_slot.sh signoff run
 
 .PHONY: signoff signoff-830
 signoff: signoff-830 signoff-900
 
 signoff-830: $(STAMPS)/eco.done $(STAMPS)/walk_error.done
 	@set -o pipefail; status=0; \
-	signoff run signoff/tpf.toml -D results=$(ECO_RESULTS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
+	$(SIGNOFF_RUN) signoff/tpf.toml -D results=$(ECO_RESULTS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	  > $(BUILD)/signoff.log 2>&1 & released=$$!; \
-	signoff run signoff/tpf_walk_error.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-walk-error $(SIGNOFF_ARGS) \
+	$(SIGNOFF_RUN) signoff/tpf_walk_error.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-walk-error $(SIGNOFF_ARGS) \
 	  > $(BUILD)/signoff-walk-error.log 2>&1 & patched=$$!; \
 	wait $$released || status=1; wait $$patched || status=1; \
 	cat $(BUILD)/signoff.log $(BUILD)/signoff-walk-error.log; \

@@ -159,7 +159,7 @@ GRADE_CHECKS ?= scan-shift clock-check slvt-check ir-check utilization-check res
 signoff-900: $(GRADE_STAMPS)/eco.done $(STAMPS)/walk_error.done $(GRADE_FAULTS)
 	@set -o pipefail; status=0; \
 	$(MAKE) --no-print-directory pin-reference-check || status=1; \
-	signoff run signoff/tpf_900.toml -j $(SIGNOFF_JOBS) --out $(GRADE)/signoff $(SIGNOFF_ARGS) > $(GRADE)/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF_RUN) signoff/tpf_900.toml -j $(SIGNOFF_JOBS) --out $(GRADE)/signoff $(SIGNOFF_ARGS) > $(GRADE)/signoff.log 2>&1 || status=1; \
 	cat $(GRADE)/signoff.log; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
