@@ -224,6 +224,8 @@ SIGNOFF_LAYOUT := SCAN_DB=$(WALK_ERROR_FINAL).odb CLOCK_DB=$(WALK_ERROR_FINAL).o
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
 SIGNOFF_RUN = scripts/signoff_slot.sh signoff run
+# Only SIGNOFF PASS is signed off, and the command exits 0 on SIGNOFF OPEN too: the run's last line must say PASS.
+signoff_passed = { tail -n 1 $(1) | grep -q '^SIGNOFF PASS ' || { echo "FAIL $(1) does not end SIGNOFF PASS"; false; }; }
 
 .PHONY: signoff signoff-830
 signoff: signoff-830 signoff-900
@@ -236,6 +238,8 @@ signoff-830: $(STAMPS)/eco.done $(STAMPS)/walk_error.done
 	  > $(BUILD)/signoff-walk-error.log 2>&1 & patched=$$!; \
 	wait $$released || status=1; wait $$patched || status=1; \
 	cat $(BUILD)/signoff.log $(BUILD)/signoff-walk-error.log; \
+	$(call signoff_passed,$(BUILD)/signoff.log) || status=1; \
+	$(call signoff_passed,$(BUILD)/signoff-walk-error.log) || status=1; \
 	for check in scan-shift clock-check slvt-check ir-check utilization-check reset-check reset-check-netlist; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_LAYOUT) || { status=1; echo "FAIL $$check"; }; \

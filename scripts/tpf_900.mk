@@ -161,6 +161,7 @@ signoff-900: $(GRADE_STAMPS)/eco.done $(STAMPS)/walk_error.done $(GRADE_FAULTS)
 	$(MAKE) --no-print-directory pin-reference-check || status=1; \
 	$(SIGNOFF_RUN) signoff/tpf_900.toml -j $(SIGNOFF_JOBS) --out $(GRADE)/signoff $(SIGNOFF_ARGS) > $(GRADE)/signoff.log 2>&1 || status=1; \
 	cat $(GRADE)/signoff.log; \
+	$(call signoff_passed,$(GRADE)/signoff.log) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
