@@ -39,6 +39,9 @@ where release 1.2 sits. What differs for an integrator:
 - SLVT cells on its slowest paths, within the specification's 25% of cells, so it leaks more than release 1.2.
 - Its views are built by ``make handoff-900`` into ``build/tpf_900/handoff``, beside release 1.2's in
   ``build/tpf/handoff``.
+- It is not signed off. Release 1.3 built and judged it: every check of the sign-off command that does not rest on
+  the bench passes, but the bench's ``directed`` run fails its own stimulus reach check at 1.111 ns, so the bench,
+  coverage, mutants, gate-level simulation and nine review cases stay open (release 1.3's record, Verdicts).
 
 Neighbours
 ----------

@@ -970,7 +970,8 @@ The swap raises leakage: release 1.2 leaks 1.6 mW at TT with no SLVT cell. The g
 The first lever was enough (runs/speed_grade_900, Run 13a and Run 13b). Synthesis at 1.111 ns alone placed at
 +34.3 ps, the swap after placement took 4.4% of cells to SLVT for +102.1 ps, the tree left +37.4 ps after hold repair,
 global route +29.3 ps with no overflow, and after the routed ECO the sign-off command read +19.9 ps at SS and +3.7 ps
-of hold at FF, with 3.9% of the routed netlist's cells SLVT and 1.609 mW of leakage at TT.
+of hold at FF, with 3.9% of the routed netlist's cells SLVT and 1.609 mW of leakage at TT. Release 1.3's run (run 14,
+runs/release_1_3) rebuilt the grade from an empty build folder with the same figures.
 
 Gates
 ~~~~~

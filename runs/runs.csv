@@ -32,3 +32,6 @@ run 13b: grade placed,place,0.102,0.000,-,-,-,13165,speed_grade_900.rst
 run 13b: grade after the tree,cts,0.037,0.000,0.011,-,-,-,speed_grade_900.rst
 run 13b: grade at global route,grt,0.029,0.000,0.012,0,-,-,speed_grade_900.rst
 run 13b: grade after its routed ECO (bench directed open),signoff,0.020,0.000,0.004,0,0,10038,speed_grade_900.rst
+run 14: release 1.1's layout rebuilt (release 1.3),signoff,0.013,0.000,0.008,0,0,9980,release_1_3.rst
+run 14: release 1.2's layout rebuilt without access-pin list (release 1.3),signoff,0.013,0.000,0.008,0,0,9991,release_1_3.rst
+run 14: grade after its routed ECO (release 1.3; bench directed open),signoff,0.020,0.000,0.004,0,0,10038,release_1_3.rst

@@ -35,3 +35,21 @@ tpf-walk_error,setup_slack_ns,0.013607
 tpf-walk_error,synth_cells,55407
 tpf-walk_error,timed_endpoints,102964
 tpf-walk_error,wire_length_um,539212
+tpf_900,bench_hit_lookups_per_kcycle,1000
+tpf_900,bench_invalidation_ack_cycles,608
+tpf_900,bench_max_hit_latency,4
+tpf_900,bench_max_walked_wait,1080
+tpf_900,bench_mbist_cycles,2562
+tpf_900,cell_area_um2,10037.6
+tpf_900,core_area_um2,34701.4
+tpf_900,die_area_um2,35527.8
+tpf_900,excepted_endpoints,15096
+tpf_900,exceptions,19
+tpf_900,hold_slack_ns,0.003729
+tpf_900,max_delays_ns,11.111
+tpf_900,period_ns,1.111
+tpf_900,power_mw,59.2517
+tpf_900,setup_slack_ns,0.019891
+tpf_900,synth_cells,55407
+tpf_900,timed_endpoints,102964
+tpf_900,wire_length_um,535251

@@ -378,4 +378,5 @@ were left. The release run then stopped in both routed ECOs' GDS merge::
 
 Each ECO called the flow once with the final report and the GDS merge as two goals, and under ``make -j2`` the flow
 ran them side by side, so the merge read ``6_final.def`` before the report had written it. The three routed ECOs now
-call the two goals one after the other. The fix came after the release run, so release 1.3 is not recorded here.
+call the two goals one after the other. The fix came after this run. Release 1.3 was made by the next release run
+(run 14), recorded in ``runs/release_1_3.rst``; its grade gave the same sign-off figures as run 13b.

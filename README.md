@@ -15,6 +15,8 @@ Release 1.2 layout (run 12, commit f007bdb), 230.85 x 153.9 um, drawn from its d
 stand along the south edge of the long leg's west part, the four stream regfiles in two mirrored pairs in the west
 leg, and the miss queue fills the long leg's east part. The notch at the northeast is empty. The placement by unit is
 in `runs/tpf_placed.png` and the placed congestion estimate in `runs/tpf_congestion.png`, both of release 1.1's flow.
+The 900 MHz grade's layout (run 14, release 1.3, commit cd75d7f) is in `runs/tpf_900_routed.png`, drawn by the same
+script: the same macro rows and pins, its own placement, clock tree and routing.
 
 ## Targets and results
 
@@ -22,6 +24,10 @@ Figures come from run 12, the release 1.2 layout (`runs/release_1_2.rst`): relea
 empty build folder, with the walk response ECO (`make walk-error`). It was judged by `make signoff` (the sign-off
 command on both layouts, main figures recorded in `runs/signoff.csv`, and the project's own scripts on the ECO's
 layout) and by `signoff run --release` on both configurations. Release 1.1's figures are in `runs/release_1_1.rst`.
+Release 1.3 (run 14, commit cd75d7f, `runs/release_1_3.rst`) rebuilt both layouts from an empty build folder:
+release 1.1's gave every recorded figure again, and release 1.2's all but two (setup +13.48 ps against +13.61 ps, wire
+length 2 um shorter), since its routing stage was given no access-pin list and routed one net fewer again; both ended
+SIGNOFF PASS under `signoff run --release` against the figures recorded here.
 
 | target (the specification's limit) | measured | run, commit | where |
 |---|---|---|---|
@@ -53,24 +59,26 @@ layout) and by `signoff run --release` on both configurations. Release 1.1's fig
 The grade is release 1.2's function built again by the same flow with `core_clk` at 1.111 ns (`flow/tpf_900.mk`,
 `signoff/tpf_900.toml`, the specification's limits in `signoff/tpf_900.limits.toml`). SLVT cells go only onto the
 paths below a target after placement and after the clock tree (`flow/vt_swap.tcl`); no RTL change was needed. Figures
-come from run 13b, the development run of the grade (`runs/speed_grade_900.rst`), whose stages' inputs equal those of commit bcfde71;
-the release run's figures replace them in `runs/release_1_3.rst`.
+come from run 14, release 1.3's run of the grade (`runs/release_1_3.rst`: layout built at commit daa5ff9, judged at
+cd75d7f), and equal those of run 13b, its development run (`runs/speed_grade_900.rst`).
 
 | target (the grade's limit) | measured | run, commit | where |
 |---|---|---|---|
-| `signoff run` in all four modes | not signed off: every check but the bench-based ones passes, and the bench's `directed` run fails its own reach check on the grade's RTL and netlists (below) | run 13b, bcfde71 | `runs/speed_grade_900.rst` |
-| 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV, 36 ps uncertainty, setup in every mode | +19.9 ps at SS, +171 ps at TT, +239 ps at FF | run 13b, bcfde71 | sign-off `slack` |
-| hold at SS, TT and FF in every mode | worst +3.7 ps (FF) | run 13b, bcfde71 | sign-off `slack` |
-| drop-in for release 1.2: ports, pins, pin order and outline equal | equal (`frozen` against release 1.2's final database); all 477 pins compared at the floorplan | run 13b, bcfde71 | sign-off `frozen`, `flow/pin_check.tcl` |
-| slew, capacitance, fanout, clock-pin slew | pass | run 13b, bcfde71 | sign-off `electrical`, `clocks` |
-| `core_clk` skew at most 60 ps and insertion at most 500 ps at SS, TT and FF | skew 52.8 ps at SS, 41.8 ps at TT, 38.1 ps at FF; insertion 374.4 to 427.2 ps at SS | run 13b, bcfde71 | `make clock-check` |
-| SLVT at most 25% of cells | 3.9% (2,459 cells of the routed netlist) | run 13b, bcfde71 | `make slvt-check` |
-| 16 chains within 2% of the mean, lockups at every crossing and nowhere else, shift | 772 and 773 flops, 2 lockups on chain 7, 32 of 32 shift runs | run 13b, bcfde71 | `make scan-check`, `make scan-shift` |
-| 52% starting utilization on the L | 52.5% placed, 56.6% routed | run 13b, bcfde71 | `make utilization-check` |
-| no control output unknown after reset | 75 of 75 on the RTL, 76 of 76 on the routed netlist | run 13b, bcfde71 | `make reset-check`, `make reset-check-netlist` |
-| power at TT on the sustained workload | 59.25 mW (release 1.2: 54.56 mW), leakage 1.609 mW (1.571 mW) | run 13b, bcfde71 | sign-off `power` |
-| static IR within 2.4% at the simulated workload | 1.14% | run 13b, bcfde71 | sign-off `ir` |
-| MBIST within 4,000 core cycles on the final netlist | every run but `directed` passes on both netlists from every start | run 13b, bcfde71 | sign-off `gatesim` |
+| `signoff run` in all four modes | not signed off: SIGNOFF OPEN, 24 checks pass; open: bench, coverage, mutants, gatesim and faults, all on the bench's `directed` run, which fails its own reach check on the grade's RTL and netlists (below); `signoff run --release`: SIGNOFF FAIL, 26 passed, the same five failed | run 14, cd75d7f | `runs/release_1_3.rst` |
+| 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV, 36 ps uncertainty, setup in every mode | +19.9 ps at SS, +171 ps at TT, +239 ps at FF | run 14, cd75d7f | sign-off `slack` |
+| hold at SS, TT and FF in every mode | worst +3.7 ps (FF) | run 14, cd75d7f | sign-off `slack` |
+| drop-in for release 1.2: ports, pins, pin order and outline equal | equal (`frozen` against release 1.2's final database); all 477 pins compared at the floorplan | run 14, cd75d7f | sign-off `frozen`, `flow/pin_check.tcl` |
+| slew, capacitance, fanout, clock-pin slew | pass | run 14, cd75d7f | sign-off `electrical`, `clocks` |
+| `core_clk` skew at most 60 ps and insertion at most 500 ps at SS, TT and FF | skew 52.8 ps at SS, 41.8 ps at TT, 38.1 ps at FF; insertion 374.4 to 427.2 ps at SS | run 14, cd75d7f | `make clock-check` |
+| SLVT at most 25% of cells | 3.9% (2,459 cells of the routed netlist) | run 14, cd75d7f | `make slvt-check` |
+| 16 chains within 2% of the mean, lockups at every crossing and nowhere else, shift | 772 and 773 flops, 2 lockups on chain 7, 32 of 32 shift runs | run 14, cd75d7f | `make scan-check`, `make scan-shift` |
+| 52% starting utilization on the L | 52.5% placed, 56.6% routed | run 14, cd75d7f | `make utilization-check` |
+| no control output unknown after reset | 75 of 75 on the RTL, 76 of 76 on the routed netlist | run 14, cd75d7f | `make reset-check`, `make reset-check-netlist` |
+| power at TT on the sustained workload | 59.25 mW (release 1.2: 54.56 mW), leakage 1.609 mW (1.571 mW) | run 14, cd75d7f | sign-off `power` |
+| static IR within 2.4% at the simulated workload | 1.14% | run 14, cd75d7f | sign-off `ir` |
+| static IR within 3% per rail at 1.25 times the heavier load (SRAMs at 3.25 and 2.17 mW, the streaming load from the grade's power run) | 1.42% VDD (streaming load), 1.63% VSS (BIST load); BIST 69.1 mW, streaming 59.0 mW | run 14, cd75d7f | `make ir-check` |
+| hand-off views | 17 views, check passed with a core period of 1111 ps | run 14, 1fd8f96 | `make handoff-900` |
+| MBIST within 4,000 core cycles on the final netlist | every run but `directed` passes on both netlists from every start | run 14, cd75d7f | sign-off `gatesim` |
 
 The bench: the locked bench with the walk response ECO's bench patch, on the grade's copy at 1.111 ns, passes 11 of
 its 12 runs. `directed` fails its own check that the stray-pair scene reached a second response on a reused entry
@@ -82,19 +90,22 @@ can catch nothing there (the eight that name other runs are caught); these items
 
 ## Status
 
-Signed off: release 1.2. `make signoff` from a clean checkout ends SIGNOFF PASS on tpf-walk_error, the ECO's layout,
-and on tpf, release 1.1's layout, in all four modes, with every own script passing on the ECO's layout, and `signoff
-run --release` agrees on both (`runs/release_1_2.rst`). Those figures are release 1.2's record of commit f007bdb.
-Since then the period became one setting for each product; release 1.1's flow layout rebuilt at commit bcfde71 is
-equal byte for byte to release 1.2's build (`runs/speed_grade_900.rst`, Release run), and the rest of that rebuild,
-and its sign-off, had not ended when this README was written.
+Signed off: release 1.2 (the walk response ECO's layout) and release 1.1's layout, the 830 MHz product. Release 1.3
+(run 14, `runs/release_1_3.rst`) rebuilt both from an empty build folder in a clean clone: `make -j2 signoff
+SIGNOFF_ARGS=--record` ended SIGNOFF PASS on tpf-walk_error and on tpf in all four modes, every own script passed on
+release 1.2's layout, `signoff run --release` ended SIGNOFF PASS on both (31 and 30 checks, the record
+check against the figures of release 1.2's record), and `make handoff-830` built and checked release 1.2's views.
+Release 1.1's layout gave every recorded figure again; release 1.2's rebuild, given no access-pin list, routed one
+net fewer again and read +13.48 ps of setup against the recorded +13.61 ps.
 
-Not signed off: the 900 MHz grade. Its layout (run 13b) passes every check of the sign-off command that does not
-rest on the bench, and every own script, with +19.9 ps of setup at SS and +3.7 ps of hold at FF; the bench's
-`directed` run fails its own reach check at 1.111 ns, and with it coverage, mutants and nine review cases are open
-(`signoff/pending`, the only pending list, holds the grade's rows alone). Release 1.3, the release of both products
-from one clean checkout, is not made yet: its run (run 13) lost both detailed routes to the out-of-memory killer
-and was resumed, then stopped at the routed ECOs' GDS merge, which `make -j2` ran beside the final report.
+Not signed off: the 900 MHz grade. Its layout, built in the same run, ends SIGNOFF OPEN: 24 checks pass, with +19.9
+ps of setup at SS and +3.7 ps of hold at FF, and every own script passes (IR at 1.25 times the heavier load 1.63%);
+the bench's `directed` run fails its own reach check at 1.111 ns, and with it bench, coverage, mutants, gatesim and
+nine review cases are open (`signoff/pending`, the only pending list, holds the grade's rows alone). `signoff run
+--release` on the grade ends SIGNOFF FAIL on the same five checks (26 passed), since the release bars fail an open item. Its hand-off views are built and checked (`make handoff-900`). Since
+8f1d250, `make signoff` fails unless every sign-off run ends SIGNOFF PASS, so from a clean checkout it fails on the
+grade; release 1.3's `make signoff`, at cd75d7f, exited 0 with the grade open, since the command exits 0 on SIGNOFF
+OPEN.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with its review table, the two Murphi models, the
 full RTL at 40 miss-queue entries (frozen, see below), the self-checking testbench with coverage and mutants above
@@ -110,7 +121,8 @@ make applies to a copy; `flow/eco_patch.py` finds the 83 changed register inputs
 layout. Every own script is seen to fail on bad inputs (`make selftest`). CI (`.ci/run`, which runs `make ci`)
 passed on clean checkouts of commits e55bfb4, 4a01c33, c8314ad and ce18aa5 (release 1.0) in 26, 23, 23 and 24
 minutes, on 9411185 (release 1.1) and f9f7672 in 23 and 26 minutes, and on f9fa4f8 (the ECO) and d9b38f5 (release
-1.2) in 23 minutes each, and on 28b3c88 (the 900 MHz grade's flow and checks) and fc6f82d in 34 and 28 minutes beside the release run. On
+1.2) in 23 minutes each, and on 28b3c88 (the 900 MHz grade's flow and checks) and fc6f82d in 34 and 28 minutes beside the release run,
+and on daa5ff9 in 31 minutes. On
 c7c74de it had failed once: the patch's self-test cases ran in the quick set without the ECO's inputs.
 
 Known weaknesses: one mutant survives on the patched copy, an inverted clock on an idle pool place, argued equivalent
@@ -135,12 +147,25 @@ The 900 MHz grade: its bench miss above; its hold margin at FF is 3.7 ps and its
 global-route estimate of +29.3 ps that passed the +26 ps gate by 3.3 ps; hold repair after the tree cost one input
 path from the south edge 40 ps (two HB4 hold buffers against the full derate on an input's clock); the SLVT swap
 judges paths with the flow's own estimates in one corner's session, and its first version read stale parasitics
-(run 13a); run 13b's route, fill and
-finish were run by hand from the flow's own targets and their stamps set after (the release run's `make` built the
-same layout, equal byte for byte, before and after the routed ECO); the per-product targets (`release-830`, `release-900`) have not been timed alone
-from a clean checkout; IR at 1.25 times the heavier load and the hand-off views of the grade have not been run yet;
-`make -j2 signoff` stopped in the release run at the routed ECOs' GDS merge, which ran beside the final report, and
-the fix (the two goals called in turn) has not yet been through a whole run.
+(run 13a). The per-product targets (`release-830`, `release-900`) have not been timed alone from a clean checkout.
+Release 1.3's sign-off step was started three times: three sign-off runs on all cores stalled the machine, and three
+on five cores each came within 5 GB of its memory, so `make signoff` now runs at most two at once
+(`scripts/signoff_slot.sh`). A rebuild without access-pin lists routes the walk response ECO in two sessions and
+gives a layout that differs from release 1.2's in one net's wiring; it was not rebuilt with release 1.2's list to
+show the two equal.
+
+## Release 1.3
+
+Release 1.3 (run 14, `runs/release_1_3.rst`) releases both products from one clean checkout: the 830 MHz product
+(release 1.2, with release 1.1's layout under it) signed off again, and the 900 MHz grade, built and judged but not
+signed off (its bench miss). Its layouts were built at commit daa5ff9 from an empty build folder, both flows side by
+side on six threads each (about 1.5 hours to GDS), then the three routed ECOs, and judged at cd75d7f.
+
+- Sign-off: SIGNOFF PASS on tpf-walk_error and tpf, with `--record` and with `--release` (31 and 30
+  checks); the grade SIGNOFF OPEN with `--record` (24 passed), and SIGNOFF FAIL (26 passed; the same five checks failed) with `--release`.
+- The project's own scripts pass on both products' final layouts.
+- Hand-off views of both products, each checked: `build/tpf/handoff` and `build/tpf_900/handoff` (17 views each).
+- The final databases' SHA-1 are in the record, for later rebuilds to compare with.
 
 ## Release 1.2
 
@@ -177,7 +202,7 @@ from. `make eco` still builds it, and `signoff/tpf.toml` still signs it off. Rel
 | `make eco` | the routed ECO of the flow's final layout into `build/tpf/results/asap7/tpf/eco`, release 1.1's layout: slow clock leaves split, slew, setup and hold repaired, and only the changed nets, the nets of cells within 2 um of a changed cell and the nets named in `scripts/eco.mk` routed again (`runs/closure.rst`, Run 10) |
 | `make walk-error` | the walk response ECO of release 1.1's layout into `build/tpf/results/asap7/tpf/walk_error`, release 1.2's layout: the patched copy of `eco/` synthesized with the frozen settings, the changed registers found and patched (`flow/eco_patch.py`), new cells repaired, and the changed nets and the nets of cells within 2 um of a new cell routed again (`scripts/walk_error.mk`, `runs/walk_error_eco.rst`) |
 | `make walk-error-copy`, `make walk-error-bench` | the patched copy of the released RTL and bench under `build/tpf/walk_error`, and its bench under the ECO's configuration |
-| `make -j2 signoff` | both products side by side: `signoff-830` (release 1.1's and release 1.2's layouts, `signoff run` on `signoff/tpf.toml` and `signoff/tpf_walk_error.toml`, then the project's own scripts on release 1.2's layout) and `signoff-900` (the grade's layout, `signoff run` on `signoff/tpf_900.toml`, the pin table against release 1.2's final database, then the own scripts on the grade's layout); fails if any of them fails (`SIGNOFF_ARGS=--record` records the figures) |
+| `make -j2 signoff` | both products side by side: `signoff-830` (release 1.1's and release 1.2's layouts, `signoff run` on `signoff/tpf.toml` and `signoff/tpf_walk_error.toml`, then the project's own scripts on release 1.2's layout) and `signoff-900` (the grade's layout, `signoff run` on `signoff/tpf_900.toml`, the pin table against release 1.2's final database, then the own scripts on the grade's layout); at most two sign-off runs at once, on `SIGNOFF_JOBS` (7) cores each; fails if any of them fails or a sign-off run ends other than SIGNOFF PASS (`SIGNOFF_ARGS=--record` records the figures) |
 | `make -j2 handoff` | the hand-off views of both products, release 1.2's into `build/tpf/handoff` (`handoff-830`) and the grade's into `build/tpf_900/handoff` (`handoff-900`) (`doc/integration.rst`, Hand-off views); fails when a view is missing, empty or unreadable |
 | `make -j2 release-830`, `make -j2 release-900` | one product from a clean checkout: its sign-off, own scripts and hand-off (the grade's builds release 1.2's layout too, for its pins) |
 | `make grade-place`, `grade-cts`, `grade-route`, `grade-finish`, `grade-eco` | the grade's flow stages into `build/tpf_900`, from a copy of the released RTL with the walk response ECO's patch (`make grade-copy`), and its routed ECO (`flow/eco.tcl` with the grade's inputs) |
