@@ -122,7 +122,7 @@ layout. Every own script is seen to fail on bad inputs (`make selftest`). CI (`.
 passed on clean checkouts of commits e55bfb4, 4a01c33, c8314ad and ce18aa5 (release 1.0) in 26, 23, 23 and 24
 minutes, on 9411185 (release 1.1) and f9f7672 in 23 and 26 minutes, and on f9fa4f8 (the ECO) and d9b38f5 (release
 1.2) in 23 minutes each, and on 28b3c88 (the 900 MHz grade's flow and checks) and fc6f82d in 34 and 28 minutes beside the release run,
-and on daa5ff9 in 31 minutes. On
+on daa5ff9 in 31 minutes, and on b915fa8 (release 1.3) in 26 minutes. On
 c7c74de it had failed once: the patch's self-test cases ran in the quick set without the ECO's inputs.
 
 Known weaknesses: one mutant survives on the patched copy, an inverted clock on an idle pool place, argued equivalent
