@@ -79,8 +79,9 @@ that have been reused. When the reset ends, the walker must hold none of the blo
 response in flight.
 
 Each reset must be held for at least the minimum length that the Interface document gives, with its clock running
-where one is needed. The resets may be given together or alone, and the same document says what a reset of one domain
-alone does to the other two.
+where one is needed. ``ring_rst_n`` must be the reset of the whole register ring (Interface, Resets). Apart from that
+the resets may be given together or alone, and the same document says what a reset of one domain alone does to the
+other two.
 
 Register ring
 -------------

@@ -261,7 +261,8 @@ Handshakes
 The requester raises ``req_valid`` with ``req_data`` and must not wait for ``req_ready`` to do so. It may change or
 withdraw a request that has not been taken. ``req_ready`` is high only while all of these hold:
 
-- the miss queue, the waiting pool and the response buffer each have room for every lookup in flight plus one,
+- the miss queue, the waiting pool and the response buffer each have room for every lookup in flight (a prefetch probe
+  counts for the miss queue) plus one,
 - no bubble is being made in this cycle,
 - the core domain is out of reset,
 - BIST is not selected.
@@ -392,7 +393,9 @@ entry, and later a prefetch walk, under two rules:
 
 - While the miss-queue occupancy is at or above the threshold (``CONTROL``), no prefetch entry is allocated and every
   prefetch entry that has not been sent is freed. An entry that gains a demand merge in that cycle is a demand entry and
-  is kept.
+  is kept. A probe allocated with the occupancy one below the threshold raises it to the threshold, so its entry is
+  freed before it is sent, unless a demand merges into it, and it counts in no counter. Threshold 1 therefore sends no
+  prefetch walk.
 - A prefetch entry is allocated only when the free entries outnumber the demand lookups in flight, counting a request
   whenever ``req_ready`` is high, whether or not it is taken. Otherwise the probe is dropped.
 
@@ -623,7 +626,7 @@ other address reports ``NO_REGISTER``.
      - current epoch, 0 after reset
    * - 12
      - invalidation busy
-     - set from an invalidation's handshake to its acknowledge
+     - set from an invalidation's handshake until the edge that raises its acknowledge
    * - 13
      - walk response error
      - set by a walk response that no sent walk awaits, cleared only by a core reset (release 1.2)
@@ -764,10 +767,10 @@ per core cycle with solid backgrounds. The eight 256-word memories take 2,560 op
 regfiles finish their own sequence in 1,280.
 
 Select and start are written through ``BIST_CONTROL`` and cross into the core. A rising start begins a run once select
-is set, and a start that arrives first waits for select. The run clears the fail bits and drops done. While select is
-set, ``req_ready`` and ``inv_ready`` are low and the SRAMs belong to BIST. Done rises after the last compare, and done,
-the pass bits and the cycle count then hold until the next start or core reset. While done is 0, the pass bits and the
-cycle count read 0. Clearing select during a run aborts it, and done stays 0.
+is set, and a start that arrives first waits for select while it stays high. The run clears the fail bits and drops
+done. While select is set, ``req_ready`` and ``inv_ready`` are low and the SRAMs belong to BIST. Done rises after the
+last compare, and done, the pass bits and the cycle count then hold until the next start or core reset. While done is
+0, the pass bits and the cycle count read 0. Clearing select during a run aborts it, and done stays 0.
 
 .. list-table:: ``BIST_STATUS`` fields
    :header-rows: 1
@@ -790,7 +793,8 @@ cycle count read 0. Clearing select during a run aborts it, and done stays 0.
 BIST is run after a core reset with the walk and invalidation links idle: write select, then select and start, wait at
 least 4,000 core cycles, read ``BIST_STATUS``, write 0 to ``BIST_CONTROL``, and give a core reset before functional use.
 A core reset during a run aborts it and done reads 0 until another run ends. Because ``BIST_CONTROL`` keeps its value
-through a core reset, start must be written low and high again to rerun.
+through a core reset, start must be written low and high again to rerun. A start written while ``core_rst_n`` is low
+begins no run either.
 
 Resets
 ------
@@ -831,4 +835,5 @@ each domain's reset follows its port directly.
 
 ``core_rst_n`` is shared with the walker and the link layer, so both ends of the walk and invalidation links restart
 together with credits back at 8 and nothing in flight. Walk responses and credits can't be refused during a reset, and
-a core reset of this block alone would break the link.
+a core reset of this block alone would break the link. ``ring_rst_n`` reaches the ring master and every node together,
+so no packet is on the ring when it ends.

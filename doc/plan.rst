@@ -163,14 +163,14 @@ flight to a later access of the same stream.
 The training rules are:
 
 - A repeat of the last page neither trains nor predicts.
-- An invalid or older-epoch stream starts untrained: last page and next prefetch page are set to the page, stride and
-  confidence to 0.
-- The new stride is page minus last page. If it does not fit 16 bits signed, the stream restarts with stride 0 and
-  confidence 0. If it equals the stored stride, confidence goes up by one. Otherwise the stride is stored and confidence
-  goes to 0.
+- An invalid or older-epoch stream starts untrained, even on a repeat of its last page: last page and next prefetch
+  page are set to the page, stride and confidence to 0.
+- The new stride is page minus last page, taken modulo 2^42 and read as signed. If it does not fit 16 bits signed, the
+  stream restarts with stride 0 and confidence 0. If it equals the stored stride, confidence goes up by one. Otherwise
+  the stride is stored and confidence goes to 0.
 - A stream is armed at confidence 1 or more, that is after two equal strides in a row. An armed stream computes a
-  target of page plus distance times stride (``CONTROL`` distance, 1 to 4), and when the target differs from the next
-  prefetch page it stores it and offers it as a candidate.
+  target of page plus distance times stride modulo 2^42 (``CONTROL`` distance, 1 to 4), and when the target differs
+  from the next prefetch page it stores it and offers it as a candidate.
 
 For example, with distance 4, a requester that reads pages 0x1000, 0x1002, 0x1004, 0x1006, 0x1006 and 0x1008 goes
 through these states:
@@ -929,9 +929,9 @@ budgets stay in absolute time, so each edge loses the 94 ps:
      - as in release 1.2
      -
 
-The reset and crossing bounds shrink to 1.111 ns with the period. The lookup latency of 4 cycles, the idle
-invalidation's acknowledge after 265 cycles and BIST's 2,560 to 2,576 cycles are counts of core cycles and do not
-change, so BIST ends 9% sooner in time.
+The reset and crossing bounds shrink to 1.111 ns with the period. The lookup latency of 4 cycles, the 265 cycles
+from an idle invalidation's handshake edge to the edge that samples its ``inv_ack_valid``, and BIST's 2,560 to 2,576
+cycles are counts of core cycles and do not change, so BIST ends 9% sooner in time.
 
 The gap and the levers
 ~~~~~~~~~~~~~~~~~~~~~~
