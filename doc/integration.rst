@@ -6,6 +6,21 @@ hard block ``tpf`` with an L-shaped outline whose northeast notch is left free f
 macros. Nothing of the block lies in the notch, and no bump sits over it. The ports, fields and handshakes are given in
 the Interface document, and the block's layout and budgets in the Design plan.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 mends three faults at the test ports, and both products are built again from its RTL by a full run of the
+flow. What an integrator sees change:
+
+- Test-Logic-Reset selects ``IDCODE`` and clears ``BIST_CONTROL`` at the TCK edge that enters it, so a tester that
+  leaves BIST with five TMS ones may stop TCK there, and ``req_ready`` and ``inv_ready`` return a few core cycles later.
+- While select is set, ``req_ready`` and ``inv_ready`` stay low through a core reset and in the cycles after it.
+- ``BIST_STATUS`` read across a core reset gives the finished run's value or 0, never done with cleared pass bits.
+- The same outline, ports, pins, pin order and supply landings as release 1.2, so its LEF abstract still fits. Macro
+  and cell placement, the clock tree, the scan order and the routing are new, so every other hand-off view, the scan
+  chain description among them, must be taken again, and the test patterns generated again.
+- SLVT cells on the slowest paths, as in the grade, so it leaks a little more than release 1.2.
+
 Changes in release 1.2
 ----------------------
 

@@ -514,10 +514,14 @@ MBIST runs March C- (10 operations per address, solid backgrounds) on all twelve
 a collar that muxes the BIST side in while select is high and keeps a sticky fail bit. The 256-word memories take 2,560
 cycles and the 128-word regfiles finish their sequence in 1,280, well inside the specification's 4,000. The count runs
 in core cycles from the start reaching the sequencer to done. Select and start cross into the core through
-synchronizers. Done rises after the last compare and crosses into ``tap_tck``, and the twelve pass bits and the count
-cross as data qualified by it.
+synchronizers, and the sequencer's copy of select follows the TAP through a core reset too, so the ports and the SRAMs
+stay with BIST in the first cycle after one. Done rises after the last compare and crosses into ``tap_tck``, and the
+twelve pass bits and the count cross as data qualified by it. The fail bits and the count have no reset and change
+only in a run, so a core reset, which clears done at once, leaves them still while the TAP's copy of done falls.
 
 The TAP is reached from the chip's test chain. Its instruction register is 4 bits, and ``IDCODE`` is selected at reset.
+``IDCODE`` and the cleared ``BIST_CONTROL`` take effect at the TCK edge that enters Test-Logic-Reset, since TCK may
+stop there.
 TDO is launched on the rising edge of TCK inside the block, since a falling-edge launch leaves no time in the 10 ns TAP
 budget. The chip provides the 1149.1 falling-edge stage at its TDO pin.
 
