@@ -376,7 +376,7 @@ check expects the named run to fail on it.
      - An RTL patch for the grade may only move logic across existing registers, duplicate registers or decide a
        cycle earlier; a class that needs another stage stays a listed miss. No RTL patch was needed (Design plan,
        Speed grade).
-     - the locked bench with the walk response ECO's bench patch on the grade's copy (``make grade-bench``): the
+     - the locked bench with the walk response ECO's bench patch on the grade's copy (``make bench PRODUCT=900``): the
        hit latency, acknowledge and BIST counts hold; the ``directed`` run fails its own stray-pair reach check at
        1.111 ns, a listed miss of the grade (runs/speed_grade_900, The grade's bench)
    * - G5

@@ -40,20 +40,21 @@ release 1.1, so its abstract and pin placement still fit. What an integrator see
 The 900 MHz grade
 -----------------
 
-The grade is a second product of the same block: release 1.2's function, outline, pins and pin order, with
+The grade is a second product of the same block: the 830 MHz product's function, outline, pins and pin order, with
 ``core_clk`` at 900 MHz (1.111 ns) in ``func``, ``capture`` and ``mbist`` (Design plan, Speed grade). It drops in
-where release 1.2 sits. What differs for an integrator:
+where the 830 MHz product sits. What differs for an integrator:
 
 - The same LEF abstract: outline, pins, pin order and the supply landings under the bumps are release 1.2's, and the
-  grade's sign-off holds its ports, pins, pin order and outline to release 1.2's final database.
+  grade's sign-off holds its ports, pins, pin order and outline to the 830 MHz product's final database.
 - Its own Liberty models, netlists, SPEF, SDC and scan chain description, from its own layout. Its SDC creates
   ``core_clk`` at 1111 ps, and the reset and crossing bounds are one 1.111 ns period. The port budgets are the same
   in absolute time (480 ps west, 660 ps south, 430 ps notch), so the neighbours keep their own budgets.
 - Its own scan order: the chains are stitched by the grade's placement, so the test patterns come from its own
   ``tpf_scan_chains.tsv``.
-- SLVT cells on its slowest paths, within the specification's 25% of cells, so it leaks more than release 1.2.
-- Its views are built by ``make handoff-900`` into ``build/tpf_900/handoff``, beside release 1.2's in
-  ``build/tpf/handoff``.
+- More SLVT cells on its slowest paths, within the specification's 25% of cells, so it leaks more than the 830 MHz
+  product.
+- Its views are built by ``make handoff-900`` into ``build/tpf_900/handoff``, beside the 830 MHz product's in
+  ``build/tpf_830/handoff``.
 - It is not signed off. Release 1.3 built and judged it: every check of the sign-off command that does not rest on
   the bench passes, but the bench's ``directed`` run fails its own stimulus reach check at 1.111 ns, so the bench,
   coverage, mutants, gate-level simulation and nine review cases stay open (release 1.3's record, Verdicts).
@@ -416,10 +417,10 @@ mean arrival of that clock at the block's registers. The chip must deliver its p
 Hand-off views
 --------------
 
-``make handoff`` builds the views of one layout into ``build/tpf/handoff``, by default release 1.2's, the walk
-response ECO's (``build/tpf/results/asap7/tpf/walk_error``, which ``make walk-error`` writes from release 1.1's
-layout), and nothing of it is committed. ``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_FEEDS`` can name
-another database, GDS or file of bump feed points. Every view is built again on each run, and
+``make handoff`` builds the views of both products' final layouts, each into the ``handoff`` folder of its work folder
+(``build/tpf_830/handoff`` and ``build/tpf_900/handoff``), and nothing of it is committed. ``make handoff-views`` builds
+one product's (``PRODUCT``), and ``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_FEEDS`` can name another database, GDS
+or file of bump feed points. Every view is built again on each run, and
 ``scripts/handoff/check.py`` then fails the target if a view is missing, smaller than a whole one can be, unreadable or
 at odds with the netlist. The figures in this section are from run 10 (commit 9411185), the release 1.1 layout, where
 the target took 6.5 minutes with ``-j2`` (two OpenROAD sessions of one thread each at a time), and 8.1 minutes on
@@ -515,7 +516,7 @@ inside the block. Times are in ps and loads in fF, the kit's Liberty units. The 
 two modes set the same case values, and the shift file is 8 MB because its exceptions between clocks list every
 register data pin. Each written file is read on ``tpf.v`` in a fresh OpenROAD session, and any warning or error from
 ``read_sdc`` onwards fails the target. On run 10 there was none. The logs of every session are kept in
-``build/tpf/handoff_work/logs``.
+``handoff_work/logs`` of the product's work folder.
 
 Timing models
 ~~~~~~~~~~~~~

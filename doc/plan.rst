@@ -879,25 +879,39 @@ The ECO runs in three steps (``scripts/walk_error.mk``):
 The sign-off command's ``equiv`` check then proves the routed netlist against the patched synthesis, and ``frozen``
 holds ports, pins, pin order, outline, placement and clock tree to release 1.1's.
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of the test ports. Test-Logic-Reset now selects ``IDCODE`` and clears ``BIST_CONTROL``
+at the TCK edge that enters it, the sequencer's copy of select follows the TAP through a core reset, and the BIST fail
+bits and cycle count hold through a core reset so that ``BIST_STATUS`` never mixes an old done with cleared data
+(Test, above). The RTL and bench changes are a second pair of patches in ``eco/``, applied after release 1.2's.
+
+Both products are built anew from this RTL rather than patched: the 830 MHz product and the 900 MHz grade each run
+the whole flow, one with ``flow/tpf_830.mk`` and one with ``flow/tpf_900.mk``, which differ only in the period and the
+work folder (``scripts/product.mk``). Both take the grade's flow settings (``flow/product.mk``), SLVT swap included,
+and both keep release 1.2's pins (Pins, below). Release 1.1's flow, its routed ECO and the walk response ECO's patch
+and routing scripts stay in the tree and are no longer built.
+
 Speed grade
 -----------
 
-The 900 MHz grade is a second product beside release 1.2: the same function (release 1.2's RTL, that is the released
-``rtl/`` with the walk response ECO's patch), the same outline, ports, pins and pin order, and ``core_clk`` at
-1.111 ns in ``func``, ``capture`` and ``mbist``. Its limits are the specification's for the grade,
-``signoff/tpf_900.limits.toml``: release 1.2's with the core period changed, and the port budgets, uncertainty, OCV,
-slew, IR and every other bar kept in absolute time. Chip integration places it where release 1.2 sits. Macro and cell
-placement, the clock tree, scan order and routing are the grade's own, from a full run of the same flow.
+The 900 MHz grade is a second product beside the 830 MHz product: the same function (the released ``rtl/`` with the
+patches of ``eco/``), the same outline, ports, pins and pin order, and ``core_clk`` at 1.111 ns in ``func``,
+``capture`` and ``mbist``. Its limits are the specification's for the grade, ``signoff/tpf_900.limits.toml``: the
+830 MHz limits with the core period changed, and the port budgets, uncertainty, OCV, slew, IR and every other bar kept
+in absolute time. Chip integration places it where the 830 MHz product sits. Macro and cell placement, the clock tree,
+scan order and routing are the grade's own, from a full run of the same flow.
 
 One period for each product
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core period is one value for each product: ``TPF_CORE_PERIOD`` in ps, 1205 unless a product sets it.
 ``constraints/tpf_common.sdc`` reads it for ``create_clock`` and for the seven one-period bounds on the resets and the
-crossings. Each sign-off configuration sets it in its four mode tables (1205 in ``signoff/tpf.toml`` and
-``signoff/tpf_walk_error.toml``, 1111 in ``signoff/tpf_900.toml``). The grade's flow settings, ``flow/tpf_900.mk``,
-export it to every stage, and the grade's design description, written by ``make`` into ``build/tpf_900``, carries it
-as the ``core_clk`` period that the bench and the ``power`` check read. The hand-off check takes it as an argument,
+crossings. Each sign-off configuration sets it in its four mode tables (1205 in ``signoff/tpf_830.toml``, 1111 in
+``signoff/tpf_900.toml``). Each product's flow settings (``flow/tpf_830.mk``, ``flow/tpf_900.mk``) export it to every
+stage, and its design description, written by ``make`` into its work folder, carries it as the ``core_clk`` period
+that the bench and the ``power`` check read. The hand-off check takes it as an argument,
 and the IR script scales the specification's 830 MHz SRAM figures to it (2.17 mW for a cache macro and 3.25 mW for
 a regfile at 900 MHz).
 
@@ -992,9 +1006,10 @@ tree, 38.1 ps to the global-route estimates and 25.8 ps to extraction. The grade
 Pins
 ~~~~
 
-``flow/pins.tcl`` spreads the west pins from the cache row's top and the walk pins from its east end. The grade gives
-both as fixed values, release 1.2's 43.104 um and 113.48 um, and its floorplan compares every pin's layer and box with
-``flow/tpf_pins.tsv``, the table that ``flow/pin_check.tcl`` wrote from release 1.2's final database, and stops on a
-difference, before placement. ``make pin-reference-check`` writes the table again from release 1.2's final database
-and compares it with the committed one, and the sign-off command's ``frozen`` check holds ports, pins, pin order and
-outline to that database.
+``flow/pins.tcl`` spreads the west pins from the cache row's top and the walk pins from its east end. Both products
+give both as fixed values, release 1.2's 43.104 um and 113.48 um, and their floorplans compare every pin's layer and
+box with ``flow/tpf_pins.tsv``, the table that ``flow/pin_check.tcl`` wrote from release 1.2's final database, and stop
+on a difference, before placement. ``make pin-check`` compares the final layout with the same table. The table was
+last compared with release 1.2's own database by ``make pin-reference-check`` at commit 43f8703, the last that builds
+that database. The sign-off command's ``frozen`` check holds the grade's ports, pins, pin order and outline to the
+830 MHz product's final database.

@@ -6,7 +6,7 @@ export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export PLATFORM = asap7
 export DESIGN_NAME = tpf
 export DESIGN_NICKNAME = tpf
-# A product other than release 1.1 (flow/tpf_900.mk) names its own design description, work folder and period.
+# A product (flow/tpf_830.mk, flow/tpf_900.mk) names its own design description, work folder and period.
 TPF_DESIGN ?= $(PROJECT_DIR)/design.json
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TPF_DESIGN)))
 export SYNTH_HDL_FRONTEND = slang
@@ -33,7 +33,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT ?= RVT LVT
 # DFFHQx4 has no scan twin, so it is barred and every flop maps to DFFHQNx1. The larger DLL latches are barred so
 # that repair keeps each scan lockup a DLLx1 and buffers its output net instead. The platform assigns this list after
-# reading this file, hence the override. TPF_DONT_USE adds a product's own (the grade bars its SLVT cells).
+# reading this file, hence the override. TPF_DONT_USE adds a product's own (SLVT cells, in flow/product.mk).
 override export DONT_USE_CELLS = $(strip *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_* $(TPF_DONT_USE))
 
 # Synthesis

@@ -1,8 +1,8 @@
 # Pin table of a block, and its comparison with a reference table
 #
 # A table has one line for each signal port's pin, sorted by port name: name, layer and the pin's box in database
-# units, tab-separated, after comment lines that start with '#'. The 900 MHz grade's floorplan compares its pins
-# with flow/tpf_pins.tsv, release 1.2's table, and stops on any difference, before placement.
+# units, tab-separated, after comment lines that start with '#'. Each product's floorplan compares its pins with
+# flow/tpf_pins.tsv, release 1.2's table, and stops on any difference, before placement.
 #
 # Standalone, it writes the table of a database, or compares the database with a table:
 #   PIN_TABLE_DB=6_final.odb PIN_TABLE_OUT=pins.tsv openroad -no_init -exit flow/pin_check.tcl

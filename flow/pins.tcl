@@ -30,8 +30,8 @@ foreach inst [$block getInsts] {
 if {$cache_top == 0} {
   error "the cache row is not placed"
 }
-# A product whose macros may stand elsewhere gives the spans as fixed values (the 900 MHz grade gives release
-# 1.2's), so that its pins stay where release 1.2's are.
+# A product whose macros may stand elsewhere gives the spans as fixed values (both products give release 1.2's),
+# so that its pins stay where release 1.2's are.
 if {[info exists ::env(TPF_CACHE_TOP)] && $::env(TPF_CACHE_TOP) ne ""} {
   set cache_top $::env(TPF_CACHE_TOP)
   set cache_right $::env(TPF_CACHE_RIGHT)
@@ -129,7 +129,7 @@ if {[llength $missing] > 0} {
 }
 
 # Comparison with a reference product's pins
-# The 900 MHz grade stops here, before placement, when any pin differs from release 1.2's.
+# A product's flow stops here, before placement, when any pin differs from release 1.2's.
 if {[info exists ::env(TPF_PIN_REFERENCE)] && $::env(TPF_PIN_REFERENCE) ne ""} {
   source [file join $::env(PROJECT_DIR) flow pin_check.tcl]
   pin_check $block $::env(TPF_PIN_REFERENCE)

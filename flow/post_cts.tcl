@@ -484,7 +484,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports test_mode]
 
 # Threshold-voltage swap by slack (flow/vt_swap.tcl), for a product whose settings give this stage a target
-# (TPF_VT_SWAP_CTS in flow/tpf_900.mk). It goes ahead of repair, so that hold repair sees the faster cells.
+# (TPF_VT_SWAP_CTS in flow/product_layout.mk). It goes ahead of repair, so that hold repair sees the faster cells.
 if {[info exists ::env(TPF_VT_SWAP_CTS)]} {
   source [file join $::env(PROJECT_DIR) flow vt_swap.tcl]
   vt_swap_paths $::env(TPF_VT_SWAP_CTS) $::env(TPF_VT_SWAP_ROUNDS) $::env(TPF_SLVT_CAP) {estimate_parasitics -placement}

@@ -1,31 +1,12 @@
-# Rawson-TPF 900 MHz grade on ASAP7: the settings that differ from release 1.1's flow
-#
-# The grade runs the same flow scripts and constraints (flow/config.mk and what it includes) with the values below,
-# into a work folder of its own. Release 1.2's function is built: the released RTL with the walk response ECO's
-# patches and any RTL patch of grade_900/, copied to build/tpf_900 by scripts/tpf_900.mk.
+# Rawson-TPF 900 MHz grade on ASAP7
 
 TPF_900_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # Core clock: 900 MHz. constraints/tpf_common.sdc reads the period from the environment.
 export TPF_CORE_PERIOD = 1111
-export ABC_CLOCK_PERIOD_IN_PS = $(TPF_CORE_PERIOD)
 
 # Sources and results
 TPF_DESIGN = $(TPF_900_DIR)/build/tpf_900/design.json
 export WORK_HOME = $(TPF_900_DIR)/build/tpf_900
 
-# Threshold voltage
-# SLVT cells are loaded, and barred from synthesis and repair. flow/vt_swap.tcl alone puts them in, on the paths
-# below a target after placement and again after the clock tree ahead of repair, up to a cap under the
-# specification's 25% of cells. On release 1.2's routed layout at 1.111 ns, swapping the cells of the paths below
-# +30 ps took 4.0% of cells to SLVT and brought the worst slack at SS from -80.4 to +44.2 ps, and on release 1.1's
-# placed database, the paths below +92 ps took 4.6% from -14.5 to +96.4 ps (scripts/vt_whatif.tcl, the plan's
-# Speed grade section). The fillers and decaps of all three flavours stay in the fill list, since a gap beside an
-# SLVT cell takes an SLVT filler (run 13b's fill stopped on DPL-0050 with RVT and LVT fillers alone); they are
-# physical cells, left out of the share.
-export ASAP7_USE_VT = RVT LVT SLVT
-TPF_DONT_USE = *_ASAP7_75t_SL
-# Settings that only the layout stages read, hashed with the floorplan, placement and clock tree stages
-include $(TPF_900_DIR)/flow/tpf_900_layout.mk
-
-include $(TPF_900_DIR)/flow/config.mk
+include $(TPF_900_DIR)/flow/product.mk

@@ -4,10 +4,10 @@
 # a target, in rounds, until no path is below it, no cell is left to swap or the SLVT share reaches a cap. ASAP7's
 # three flavours of a cell share one footprint and pin layout, so a swap moves nothing and changes no wire. Clock
 # tree cells, clock gates and macros are left as they are; scan flops on such paths are swapped like any other cell.
-# The flow's repair bars SLVT cells (flow/tpf_900.mk), so this is the only place that adds them, and the cap keeps
+# The flow's repair bars SLVT cells (flow/product.mk), so this is the only place that adds them, and the cap keeps
 # the share within the specification's 25% of cells.
 #
-# Sourced by the 900 MHz grade's hooks when TPF_VT_SWAP_<STAGE> gives a target in ps, and by scripts/vt_whatif.tcl.
+# Sourced by the flow's hooks when TPF_VT_SWAP_<STAGE> gives a target in ps, and by scripts/vt_whatif.tcl.
 
 proc vt_swap_twin {master} {
   if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin]} { return $twin }

@@ -4,8 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
-placed=build/tpf/results/asap7/tpf/base/3_place.odb
-flow_logs=build/tpf/logs/asap7/tpf/base
+placed=build/tpf_830/results/asap7/tpf/base/3_place.odb
+flow_logs=build/tpf_830/logs/asap7/tpf/base
 mkdir -p "$out"
 
 passed=0
@@ -23,18 +23,17 @@ record() {
   fi
 }
 
-# Bench, beside the flow
-signoff run signoff/tpf.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-bench" >"$out/bench.log" 2>&1 &
+# The 830 MHz product's copy of the RTL and bench, made once before the bench and the flow read it
+echo "== sources"
+make --no-print-directory copy >"$out/copy.log" 2>&1
+record "the 830 MHz product's copy of the RTL and bench (log $out/copy.log)" $?
+
+# Bench on that copy, beside the flow
+signoff run signoff/tpf_830.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-bench" >"$out/bench.log" 2>&1 &
 bench=$!
 
-# Bench of the walk response ECO, on its patched copy of the RTL and bench
-{ make --no-print-directory walk-error-copy &&
-  signoff run signoff/tpf_walk_error.toml --only lock,design,bench --out "$out/signoff-walk-error-bench"; } \
-  >"$out/walk-error-bench.log" 2>&1 &
-walk_error_bench=$!
-
 # Synthesis of the 900 MHz grade, beside the flow
-make --no-print-directory grade-synth >"$out/grade-synth.log" 2>&1 &
+make --no-print-directory PRODUCT=900 synth >"$out/grade-synth.log" 2>&1 &
 grade_synth=$!
 
 # Flow through placement
@@ -43,11 +42,11 @@ make --no-print-directory place >"$out/flow.log" 2>&1
 record "flow to placement (log $out/flow.log)" $?
 
 echo "== flow checks"
-scripts/ci_flow_check.py "$placed" --logs "$flow_logs" --out "$out/flow-check"
+scripts/ci_flow_check.py "$placed" --logs "$flow_logs" --config flow/tpf_830.mk --out "$out/flow-check"
 record "unconstrained endpoints, unmatched constraints, macros and supplies" $?
 
 echo "== early sign-off"
-signoff run signoff/tpf.toml --early "$placed" --out "$out/signoff-early" 2>&1 | tee "$out/early.log"
+signoff run signoff/tpf_830.toml --early "$placed" --out "$out/signoff-early" 2>&1 | tee "$out/early.log"
 record "early sign-off on the placed design" "${PIPESTATUS[0]}"
 
 echo "== scan chains"
@@ -73,28 +72,14 @@ record "synthesis of the 900 MHz grade (log $out/grade-synth.log)" $?
 scripts/ci_flow_check.py build/tpf_900/results/asap7/tpf/base/1_synth.odb --constraints-only --config flow/tpf_900.mk \
   --out "$out/grade-flow-check" 2>&1 | tee "$out/grade-flow-check.log"
 record "the grade's constraints on its synthesized netlist" "${PIPESTATUS[0]}"
-make --no-print-directory period-check 2>&1 | tee "$out/grade-period.log"
+make --no-print-directory PRODUCT=900 period-check 2>&1 | tee "$out/grade-period.log"
 record "no 1205 ps period in the grade's settings and written constraints" "${PIPESTATUS[0]}"
-# The grade's bench runs here only when the grade's RTL differs from release 1.2's, that is when grade_900 holds
-# a patch; the walk response ECO's bench above covers release 1.2's RTL.
-if compgen -G "grade_900/*.patch" > /dev/null; then
-  signoff run signoff/tpf_900.toml --only lock,design,bench --out "$out/signoff-grade-bench" >"$out/grade-bench.log" 2>&1
-  code=$?
-  tail -n 10 "$out/grade-bench.log"
-  record "bench on the grade's RTL (log $out/grade-bench.log)" $code
-fi
 
 echo "== bench"
 wait "$bench"
 code=$?
 tail -n 30 "$out/bench.log"
-record "bench on the RTL (log $out/bench.log)" $code
-
-echo "== walk response ECO bench"
-wait "$walk_error_bench"
-code=$?
-tail -n 10 "$out/walk-error-bench.log"
-record "bench on the walk response ECO's RTL (log $out/walk-error-bench.log)" $code
+record "bench, coverage and mutants on the 830 MHz product's RTL (log $out/bench.log)" $code
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

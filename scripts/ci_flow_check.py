@@ -2,8 +2,8 @@
 """Check the placed design in every mode, and the flow's logs, for what CI must not let through.
 
 With --constraints-only, a synthesized database is held to its constraints alone (every mode's names read, and
-check_setup in func), and no flow log is read. --config names another product's flow settings (flow/tpf_900.mk for
-the 900 MHz grade, which sets its period).
+check_setup in func), and no flow log is read. --config names the product's flow settings (flow/tpf_830.mk, or
+flow/tpf_900.mk for the 900 MHz grade), which set its period.
 """
 
 import argparse
@@ -67,7 +67,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("odb", help="placed database")
     parser.add_argument("--logs", help="the flow's log folder, whose floorplan and placement logs are read")
-    parser.add_argument("--config", default="flow/config.mk", help="the product's flow settings")
+    parser.add_argument("--config", default="flow/tpf_830.mk", help="the product's flow settings")
     parser.add_argument("--constraints-only", action="store_true",
                         help="a synthesized database: constraints alone, no flow logs")
     parser.add_argument("--out", required=True, help="folder for this check's own logs")

@@ -1,3 +1,4 @@
+# Release 1.1's routed ECO (make eco at commit 43f8703), no longer read by the Makefile
 # Routed ECO on the final layout
 # The ECO repairs the final layout's last clock-pin slew, data slew and hold misses, and routes again only the
 # nets that it changes. It writes the variant eco beside the flow's own results, with its own database, netlist,

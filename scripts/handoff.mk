@@ -1,15 +1,13 @@
-# Hand-off views of the final layout, the walk response ECO's: make handoff, or make -j2 handoff for two sessions at a time
-# The 900 MHz grade's views are built by the same rules into its own folder (handoff-900 in scripts/tpf_900.mk),
-# with its flow settings, its period and its database.
+# Hand-off views of a product's final layout: make handoff builds both products', each into its own folder, two
+# sessions at a time under make -j2
 
-HANDOFF ?= $(BUILD)/handoff
-HANDOFF_WORK ?= $(BUILD)/handoff_work
-HANDOFF_DB ?= $(WALK_ERROR_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(WALK_ERROR_RESULTS)/6_final.gds
-HANDOFF_CONFIG ?= flow/config.mk
-HANDOFF_PERIOD ?= 1205
-HANDOFF_BUILT ?= $(if $(filter $(WALK_ERROR_RESULTS)/6_final.odb,$(HANDOFF_DB)),$(STAMPS)/walk_error.done) \
-  $(if $(filter $(ECO_RESULTS)/6_final.odb,$(HANDOFF_DB)),$(STAMPS)/eco.done)
+HANDOFF ?= $(PRODUCT_DIR)/handoff
+HANDOFF_WORK ?= $(PRODUCT_DIR)/handoff_work
+HANDOFF_DB ?= $(FINAL).odb
+HANDOFF_GDS ?= $(FINAL).gds
+HANDOFF_CONFIG ?= $(PRODUCT_SETTINGS)
+HANDOFF_PERIOD ?= $(PRODUCT_PERIOD)
+HANDOFF_BUILT ?= $(if $(filter $(FINAL).odb,$(HANDOFF_DB)),$(STAMPS)/eco.done)
 HANDOFF_FEEDS ?= signoff/tpf_common.toml
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_CORNERS := ss ff
@@ -28,11 +26,12 @@ define handoff_session
 	  { tail -n 30 $(HANDOFF_WORK)/logs/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_WORK)/logs/$(1).log"; exit 1; }
 endef
 
-# make handoff builds the views of both products, each in its own folder: release 1.2's (handoff-830) and the grade's
-# (handoff-900, in scripts/tpf_900.mk). handoff-views builds one set, by default release 1.2's.
-.PHONY: handoff handoff-830 handoff-views handoff-force
+# handoff-views builds one product's set (PRODUCT)
+.PHONY: handoff handoff-830 handoff-900 handoff-views handoff-force
 handoff: handoff-830 handoff-900
-handoff-830: handoff-views
+
+handoff-830 handoff-900: handoff-%: layout-%
+	$(MAKE) --no-print-directory PRODUCT=$* handoff-views
 
 handoff-views: $(HANDOFF)/tpf.gds $(HANDOFF)/tpf.lef $(HANDOFF)/tpf_scan_chains.tsv \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/read_back_$(mode).log)

@@ -6,7 +6,7 @@ root=$PWD
 
 # Named checks limit the run to their cases. slvt-check and the netlist reset cases take their netlist from the
 # scan-check control.
-all_checks="scan-check scan-shift slvt-check reset-check utilization clock-check ir-check handoff eco-patch pin-check period-check timing-classes"
+all_checks="scan-check scan-shift slvt-check reset-check utilization clock-check ir-check handoff pin-check period-check timing-classes"
 quick=0
 checks=()
 for argument in "$@"; do
@@ -21,15 +21,12 @@ for argument in "$@"; do
 done
 
 # Inputs
-placed_db=$(realpath -m "${PLACED_DB:-build/tpf/results/asap7/tpf/base/3_place.odb}")
-cts_db=$(realpath -m "${CTS_DB:-build/tpf/results/asap7/tpf/base/4_cts.odb}")
-frozen_netlist=$(realpath -m "${FROZEN_NETLIST:-build/tpf/results/asap7/tpf/base/1_2_yosys.v}")
-patched_netlist=$(realpath -m "${PATCHED_NETLIST:-build/tpf/results/asap7/tpf/walk_error/1_2_yosys.v}")
-eco_start_db=$(realpath -m "${ECO_START_DB:-build/tpf/results/asap7/tpf/eco/6_final.odb}")
+placed_db=$(realpath -m "${PLACED_DB:-build/tpf_830/results/asap7/tpf/base/3_place.odb}")
+cts_db=$(realpath -m "${CTS_DB:-build/tpf_830/results/asap7/tpf/base/4_cts.odb}")
 sources=$(realpath -m "${IR_SOURCES:-signoff/tpf_common.toml}")
-activity=$(realpath -m "${IR_ACTIVITY:-build/tpf/signoff/activity/activity.tcl}")
-handoff=$(realpath -m "${HANDOFF_DIR:-build/tpf/handoff}")
-handoff_work=$(realpath -m "${HANDOFF_WORK_DIR:-build/tpf/handoff_work}")
+activity=$(realpath -m "${IR_ACTIVITY:-build/tpf_830/signoff/activity/activity.tcl}")
+handoff=$(realpath -m "${HANDOFF_DIR:-build/tpf_830/handoff}")
+handoff_work=$(realpath -m "${HANDOFF_WORK_DIR:-build/tpf_830/handoff_work}")
 out=$(realpath -m "${SELFTEST_DIR:-build/selftest/run}")
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PYTHON=${PYTHON:-python3}
@@ -69,15 +66,8 @@ floorplan_check() {
   openroad -python -exit -threads 1 -no_splash scripts/check_floorplan.py "$@"
 }
 
-eco_patch() {
-  local frozen=$1 folder=$2
-  mkdir -p "$folder"
-  ECO_FROZEN_NETLIST=$frozen ECO_PATCHED_NETLIST=$patched_netlist ECO_INPUT_DB=$eco_start_db \
-    ECO_PATCH_TCL=$folder/eco_patch.tcl ECO_SYNTH_NETLIST=$folder/eco_synth.v ECO_PATCH_REPORT=$folder/eco_patch.json ECO_HELD_LOW="scan_enable test_mode" \
-    ECO_NAME=eco_selftest ECO_LIBERTY="$liberty" openroad -python -exit -no_splash flow/eco_patch.py
-}
-export -f scan_check clock_check ir_check floorplan_check eco_patch
-export out root patched_netlist eco_start_db
+export -f scan_check clock_check ir_check floorplan_check
+export out root
 
 # Case runner
 # run_case CHECK INPUT EXPECTED SECONDS COMMAND...
@@ -421,24 +411,10 @@ handoff_lane() {
       --against "$handoff_work/scan/scan_chains.tsv"
 }
 
-# Functional patch of the walk response ECO
-# Given the patched netlist as the frozen one too, the patch finds no change, and the patched layout must then
-# differ from the patched synthesis. Both cases need the ECO's synthesis and release 1.1's layout, so they are left
-# out of the quick set that CI runs.
-eco_patch_lane() {
-  local inputs=$out/inputs/eco_patch
-  liberty=$(make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk" print-SLOW_LIB_FILES |
-    sed -n 's/^SLOW_LIB_FILES: *//p')
-  export liberty
-  full && run_case eco-patch "release 1.1's netlist as the frozen one (control)" pass 1200 \
-    eco_patch "$frozen_netlist" "$inputs/control"
-  full && run_case eco-patch "patched netlist as the frozen one" "the patched layout differs from the patched synthesis" \
-    900 eco_patch "$patched_netlist" "$inputs/unchanged"
-}
-
-# Pins and period of the 900 MHz grade
-# The placed database of release 1.1 has release 1.2's pins, so it is the control of the pin comparison. The period
-# check is held to fail on release 1.1's own constraints as the flow wrote them, which hold 1205 ps.
+# Pins and period of the products
+# The placed database of the 830 MHz product has release 1.2's pins, so it is the control of the pin comparison. The
+# period check at the grade's period is held to fail on the 830 MHz product's constraints as the flow wrote them,
+# which hold 1205 ps.
 pin_check() {
   PIN_TABLE_DB=$1 PIN_CHECK_REFERENCE=$2 openroad -no_init -exit -threads 1 -no_splash flow/pin_check.tcl
 }
@@ -447,7 +423,7 @@ export -f pin_check
 grade_lane() {
   local inputs=$out/inputs/grade edit
   mkdir -p "$inputs"
-  run_case pin-check "release 1.1's placed pins (control)" pass 300 pin_check "$placed_db" flow/tpf_pins.tsv
+  run_case pin-check "the 830 MHz product's placed pins (control)" pass 300 pin_check "$placed_db" flow/tpf_pins.tsv
   for edit in moved short_line; do
     prepare pin-check "pin table, $edit" \
       "$PYTHON" tests/cases/bad_inputs/make_inputs.py pins "$edit" flow/tpf_pins.tsv "$inputs/pins_$edit.tsv" || continue
@@ -463,10 +439,10 @@ grade_lane() {
   written=$(dirname "$placed_db")/2_floorplan.sdc
   run_case period-check "grade's settings (control)" pass 60 \
     "$PYTHON" scripts/period_check.py --period-ps 1111 --forbid-ps 1205 signoff/tpf_900.toml signoff/tpf_900.limits.toml
-  run_case period-check "release 1.1's written constraints" "FAIL period_check: .*2_floorplan.sdc.*creates no core_clk of 1111" 60 \
+  run_case period-check "the 830 MHz product's written constraints" "FAIL period_check: .*2_floorplan.sdc.*creates no core_clk of 1111" 60 \
     "$PYTHON" scripts/period_check.py --period-ps 1111 --forbid-ps 1205 "$written"
-  run_case period-check "release 1.1's configuration" "FAIL period_check: signoff/tpf.toml:[0-9]+: vars" 60 \
-    "$PYTHON" scripts/period_check.py --period-ps 1111 --forbid-ps 1205 signoff/tpf.toml
+  run_case period-check "the 830 MHz product's configuration" "FAIL period_check: signoff/tpf_830.toml:[0-9]+: vars" 60 \
+    "$PYTHON" scripts/period_check.py --period-ps 1111 --forbid-ps 1205 signoff/tpf_830.toml
   run_case period-check "missing file" "FAIL period_check: .*No such file" 60 \
     "$PYTHON" scripts/period_check.py --period-ps 1111 --forbid-ps 1205 "$inputs/missing.sdc"
 
@@ -504,7 +480,6 @@ lane scan_lane scan-check scan-shift
 lane netlist_lane slvt-check reset-check utilization
 lane layout_lane clock-check ir-check
 lane handoff_lane handoff
-lane eco_patch_lane eco-patch
 lane grade_lane pin-check period-check timing-classes
 wait
 

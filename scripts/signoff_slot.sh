@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Runs a command once one of SIGNOFF_SLOTS (default 2) sign-off slots is free, and holds the slot until it ends:
 # scripts/signoff_slot.sh COMMAND [ARG...]
-# make -j2 signoff starts three sign-off runs (release 1.1's layout, release 1.2's and the grade's). Three at once
-# left 5 GB of 48 free within eight minutes, so the third waits here for one of the others to end. The slots are lock
+# Three sign-off runs at once left 5 GB of 48 free within eight minutes, so a third run, such as a release run beside
+# make -j2 signoff's two, waits here for one of the others to end. The slots are lock
 # files in SIGNOFF_SLOT_DIR (default build); the lock goes with the process, also when it is killed.
 set -u
 slots=${SIGNOFF_SLOTS:-2}

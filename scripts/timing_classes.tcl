@@ -1,6 +1,6 @@
 # Failing setup endpoints of a database at the slow corner, for scripts/timing_classes.py to group by unit
 #
-# Run through the flow's run target (the timing-classes target in scripts/tpf_900.mk), which supplies the Liberty
+# Run through the flow's run target (the timing-classes target in scripts/product.mk), which supplies the Liberty
 # lists. CLASSES_DB is a placed or routed database. With CLASSES_SPEF set, the routed wires' parasitics are read and
 # the clocks are propagated through the built tree; without it, wires are estimated from placement and the clocks
 # are ideal, as at the placement stage. The constraints are read again from CLASSES_SDC, so that TPF_CORE_PERIOD in

@@ -1,6 +1,6 @@
 # Threshold-voltage estimate on a routed database: how much setup slack SLVT cells would give at the slow corner
 #
-# Run through the flow's run target with ASAP7_USE_VT including SLVT (the vt-whatif target in scripts/tpf_900.mk).
+# Run through the flow's run target with ASAP7_USE_VT including SLVT (the vt-whatif target in scripts/product.mk).
 # The routed wires' parasitics (WHATIF_SPEF) stay as they are (without WHATIF_SPEF, placement estimates and ideal
 # clocks), and the constraints are read from WHATIF_SDC with
 # the period that TPF_CORE_PERIOD sets. Step 1 swaps every scan flop and lockup latch to its SLVT twin; each later

@@ -1,3 +1,4 @@
+# Release 1.2's walk response ECO (make walk-error at commit 43f8703), no longer read by the Makefile
 # Walk response ECO on release 1.1's layout
 
 # Patched copy of the released RTL and bench

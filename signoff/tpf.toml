@@ -1,3 +1,4 @@
+# Release 1.1's layout, judged by make signoff at commit 43f8703; the current products are tpf_830 and tpf_900
 include = ["signoff/tpf.limits.toml", "signoff/tpf_common.toml"]
 design = "design.json"
 

@@ -2,9 +2,9 @@ include = ["signoff/tpf_900.limits.toml", "signoff/tpf_common.toml"]
 name = "tpf_900"
 design = "build/tpf_900/design.json"
 
-# The 900 MHz grade: release 1.2's function (the released RTL with the walk response ECO's patches, and any RTL
-# patch of grade_900/) built by the same flow with the grade's settings (flow/tpf_900.mk) into a folder of its own.
-# The results are those of the routed ECO on the grade's flow (scripts/tpf_900.mk); -D results=... judges another.
+# The 900 MHz grade: the 830 MHz product's function (the released RTL with the patches of eco/) built by the same
+# flow with the grade's settings (flow/tpf_900.mk) into a folder of its own. The results are those of its routed ECO
+# (scripts/product.mk); -D results=... judges another.
 [vars]
 results = "build/tpf_900/results/asap7/tpf/eco"
 final = "6_final"
@@ -35,15 +35,15 @@ name = "mbist"
 sdc = ["constraints/tpf_mbist.sdc"]
 vars = { TPF_CORE_PERIOD = "1111" }
 
-# A drop-in for release 1.2: its ports, pins, pin order and outline. Macro and cell placement, the clock tree,
-# the scan order and the routing are the grade's own.
+# A drop-in for the 830 MHz product: its ports, pins, pin order and outline. Macro and cell placement, the clock
+# tree, the scan order and the routing are the grade's own.
 [frozen]
-start = "build/tpf/results/asap7/tpf/walk_error/6_final.odb"
+start = "build/tpf_830/results/asap7/tpf/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade replaces release 1.2 where it sits, so chip integration keeps its pins and outline"
+reason = "the grade replaces the 830 MHz product where it sits, so chip integration keeps its pins and outline"
 
 # Review cases, planted in the grade's copy: the released cases and the walk response ECO's, with their paths moved
-# into build/tpf_900 by scripts/tpf_900.mk
+# into build/tpf_900 by scripts/product.mk
 [[fault]]
 patch = "build/tpf_900/faults/m4_free_on_merge.patch"
 fails = "bench:run/test=directed"

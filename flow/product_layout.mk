@@ -1,4 +1,4 @@
-# Rawson-TPF 900 MHz grade: settings of the layout stages (included by flow/tpf_900.mk)
+# Rawson-TPF products: settings of the layout stages (included by flow/product.mk)
 
 # The placement gate is +92 ps at SS with ideal clocks (the plan's Speed grade section), so placement swaps to a
 # little above it. After the tree, the swap aims at the margin that global route and extraction took from run 9
@@ -13,4 +13,4 @@ export TPF_SLVT_CAP = 0.20
 # every pin equals release 1.2's (flow/tpf_pins.tsv, written from its final database).
 export TPF_CACHE_TOP = 43.104
 export TPF_CACHE_RIGHT = 113.48
-export TPF_PIN_REFERENCE = $(TPF_900_DIR)/flow/tpf_pins.tsv
+export TPF_PIN_REFERENCE = $(PRODUCT_FLOW_DIR)/tpf_pins.tsv
