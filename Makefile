@@ -225,6 +225,14 @@ pin-check:
 # Hand-off views of the final layouts
 include scripts/handoff.mk
 
+# Each product from a clean checkout, with its sign-off, own scripts and hand-off: make -j2 release-830 or
+# make -j2 release-900. The grade's builds the 830 MHz product's layout too, for its frozen pins.
+.PHONY: release-830 release-900
+release-830: signoff-830
+	$(MAKE) --no-print-directory handoff-830
+release-900: signoff-900
+	$(MAKE) --no-print-directory handoff-900
+
 # Protocol models
 model:
 	$(MAKE) -C model

@@ -1,7 +1,7 @@
 # Routed ECO of tpf: clock-pin slew, data slew and hold, with only the changed nets routed again
 
 foreach name {ECO_INPUT_DB ECO_INPUT_SDC ECO_SPEF_SLOW ECO_SPEF_TYPICAL ECO_SPEF_FAST ECO_CLOCK_PIN_SLEW_PS ECO_SLEW_MARGIN
-              ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ACCESS_HALO_UM RESULTS_DIR REPORTS_DIR} {
+              ECO_DATA_SLEW_PS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ACCESS_HALO_UM RESULTS_DIR REPORTS_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name is not set"
   }
@@ -169,6 +169,42 @@ report_state "clock leaves split"
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_design -slew_margin $slew_margin -verbose
+
+# Fast-corner slew
+# repair_design can leave a long net of many loads over Liberty's limit at the fast corner alone (the clock gates'
+# scan enable in the miss queue, run 15). On each such net, the loads over the margin there move to one new buffer at
+# their centre.
+proc split_fast_loads {limit_ps buffer_cell} {
+  set block [ord::get_db_block]
+  set loads [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {![$pin is_load]} continue
+    set net [$pin net]
+    if {$net eq "NULL"} continue
+    if {[pin_slew $pin fast] <= $limit_ps} continue
+    set name [get_full_name $net]
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} continue
+    dict lappend loads $name $pin
+  }
+  dict for {name pins} $loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    set scale [expr {[llength $pins] * [$block getDbUnitsPerMicron]}]
+    set location [list [expr {$x / $scale}] [expr {$y / $scale}]]
+    insert_buffer -buffer_cell $buffer_cell -net $name -load_pins $pins -location $location \
+      -buffer_name eco_fast_slew_buffer -net_name eco_fast_slew_net
+    puts [format "eco: %s, %d loads over %.0f ps at fast moved to a buffer at (%.1f, %.1f) um" \
+      $name [llength $pins] $limit_ps {*}$location]
+  }
+  puts "eco: [dict size $loads] nets split for slew at fast"
+}
+split_fast_loads [expr {$::env(ECO_DATA_SLEW_PS) * (1.0 - $slew_margin / 100.0)}] BUFx12f_ASAP7_75t_R
+
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

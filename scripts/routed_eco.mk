@@ -3,10 +3,11 @@
 ECO_INPUTS := flow/eco.tcl scripts/routed_eco.mk
 
 # Targets of the ECO
-# Sign-off judges a register clock pin at 60 ps at the typical corner and data pins at Liberty's 320 ps at the
-# slow one. The ECO aims 5 ps and 10% inside those, since the nets that it routes again are judged on placement
+# Sign-off judges a register clock pin at 60 ps at the typical corner and data pins at Liberty's 320 ps at every
+# corner. The ECO aims 5 ps and 10% inside those, since the nets that it routes again are judged on placement
 # estimates until the final extraction.
 ECO_CLOCK_PIN_SLEW_PS ?= 55
+ECO_DATA_SLEW_PS ?= 320
 ECO_SLEW_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 0
