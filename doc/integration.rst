@@ -55,9 +55,9 @@ where the 830 MHz product sits. What differs for an integrator:
   product.
 - Its views are built by ``make handoff-900`` into ``build/tpf_900/handoff``, beside the 830 MHz product's in
   ``build/tpf_830/handoff``.
-- It is not signed off. Release 1.3 built and judged it: every check of the sign-off command that does not rest on
-  the bench passes, but the bench's ``directed`` run fails its own stimulus reach check at 1.111 ns, so the bench,
-  coverage, mutants, gate-level simulation and nine review cases stay open (release 1.3's record, Verdicts).
+- It is not signed off. Release 1.4 built and judged it (run 15): every check of the sign-off command that does not
+  rest on the bench passes, but the bench's ``directed`` run fails its own stimulus reach check at 1.111 ns, so the
+  bench, coverage, mutants, gate-level simulation and nine review cases stay open (release 1.4's record, Verdicts).
 
 Neighbours
 ----------

@@ -979,7 +979,7 @@ cheapest first, and what each is expected to close:
      - Release 1.1's tree and leaf balancing, within the project's 60 ps skew and 500 ps insertion. No scheduled skew.
      - None needed.
    * - RTL
-     - None. A class that the levers above can't close would get a patch in ``grade_900/``, within the bench's cycle
+     - None. A class that the levers above can't close would get a patch in ``eco/``, within the bench's cycle
        counts (4-cycle hit, 265-cycle idle acknowledge, 2,560 to 2,576 BIST cycles, no further cache read stage).
      - None needed.
 

@@ -35,3 +35,11 @@ run 13b: grade after its routed ECO (bench directed open),signoff,0.020,0.000,0.
 run 14: release 1.1's layout rebuilt (release 1.3),signoff,0.013,0.000,0.008,0,0,9980,release_1_3.rst
 run 14: release 1.2's layout rebuilt without access-pin list (release 1.3),signoff,0.013,0.000,0.008,0,0,9991,release_1_3.rst
 run 14: grade after its routed ECO (release 1.3; bench directed open),signoff,0.020,0.000,0.004,0,0,10038,release_1_3.rst
+run 15: 830 MHz product placed (release 1.4),place,0.101,0.000,-,-,-,13155,release_1_4.rst
+run 15: 830 MHz product after the tree,cts,0.074,0.000,0.009,-,-,-,release_1_4.rst
+run 15: 830 MHz product at global route,grt,0.012,0.000,0.015,0,-,-,release_1_4.rst
+run 15: 830 MHz product after its routed ECO (release 1.4),signoff,0.019,0.000,0.002,0,0,10053,release_1_4.rst
+run 15: grade placed (release 1.4),place,0.100,0.000,-,-,-,13184,release_1_4.rst
+run 15: grade after the tree,cts,0.062,0.000,0.009,-,-,-,release_1_4.rst
+run 15: grade at global route,grt,0.012,0.000,0.015,0,-,-,release_1_4.rst
+run 15: grade after its routed ECO (release 1.4; bench directed open),signoff,0.024,0.000,0.001,0,0,10077,release_1_4.rst

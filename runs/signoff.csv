@@ -40,34 +40,34 @@ tpf_830,bench_invalidation_ack_cycles,623
 tpf_830,bench_max_hit_latency,4
 tpf_830,bench_max_walked_wait,569
 tpf_830,bench_mbist_cycles,2562
-tpf_830,cell_area_um2,10052.4
+tpf_830,cell_area_um2,10052.9
 tpf_830,core_area_um2,34701.4
 tpf_830,die_area_um2,35527.8
 tpf_830,excepted_endpoints,15096
 tpf_830,exceptions,19
-tpf_830,hold_slack_ns,0.001732
+tpf_830,hold_slack_ns,0.001563
 tpf_830,max_delays_ns,11.205
 tpf_830,period_ns,1.205
-tpf_830,power_mw,54.8485
-tpf_830,setup_slack_ns,0.017644
+tpf_830,power_mw,54.8493
+tpf_830,setup_slack_ns,0.019297
 tpf_830,synth_cells,55585
 tpf_830,timed_endpoints,102966
-tpf_830,wire_length_um,543426
+tpf_830,wire_length_um,543434
 tpf_900,bench_hit_lookups_per_kcycle,1000
 tpf_900,bench_invalidation_ack_cycles,608
 tpf_900,bench_max_hit_latency,4
 tpf_900,bench_max_walked_wait,1080
 tpf_900,bench_mbist_cycles,2562
-tpf_900,cell_area_um2,10076.4
+tpf_900,cell_area_um2,10077.2
 tpf_900,core_area_um2,34701.4
 tpf_900,die_area_um2,35527.8
 tpf_900,excepted_endpoints,15096
 tpf_900,exceptions,19
-tpf_900,hold_slack_ns,0.000799
+tpf_900,hold_slack_ns,0.000775
 tpf_900,max_delays_ns,11.111
 tpf_900,period_ns,1.111
-tpf_900,power_mw,59.3745
-tpf_900,setup_slack_ns,0.024003
+tpf_900,power_mw,59.3765
+tpf_900,setup_slack_ns,0.024054
 tpf_900,synth_cells,55585
 tpf_900,timed_endpoints,102966
-tpf_900,wire_length_um,539823
+tpf_900,wire_length_um,539928
