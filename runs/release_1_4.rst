@@ -18,24 +18,24 @@ Commands, in the checkout, from an empty build folder::
 
 ``PRODUCT_ECO_ACCESS_PINS`` gave each routed ECO the pins on which the first attempt's ECO sessions had stopped
 (DRT-1231, a pin without access point; ``scripts/routed_eco.mk``), so that it routed in one session: four pins for the
-830 MHz product and three for the grade. A clean ``make`` gives none and routes again in a fresh session after each
+830 MHz product and three for the grade, from the first attempt's ECO logs. A clean ``make`` gives none and routes again in a fresh session after each
 stop, which reaches the same final session, since that session's inputs are then the same.
 
 The first attempt
 -----------------
 
 The first attempt started both flows at 16:24 at commit e7593ca (the same stages and settings, without the fast-corner
-step of the routed ECO below). Its figures up to the routed ECO are those of this run (The layouts). Its first routed
-ECO of the 830 MHz product stopped three times on DRT-1231 and then routed 689 nets again; the grade's stopped once
-and routed 897. ``make -j2 signoff SIGNOFF_ARGS=--record`` then ended:
+step of the routed ECO below). Its figures up to the routed ECO are those of this run (The layouts). Its routed ECOs
+stopped on DRT-1231 and were routed again in fresh sessions, the 830 MHz product's with 689 nets and the grade's
+with 897. ``make -j2 signoff SIGNOFF_ARGS=--record`` then ended:
 
 - tpf_830: SIGNOFF FAIL on ``electrical`` alone: 15 pins over Liberty's 320 ps slew at FF, the worst
   ``u_miss_queue.gen_entry[8].u_result_gate.u_cell/SE`` at 328.4 ps. All 15 hang on one net, the scan enable of the
   miss queue's clock gates, driven by a BUFx24 to 76 loads in two clusters 20 to 30 um apart (36 page gates near
   (139 to 149, 35 to 39) um, 40 result gates near (156 to 169, 9 to 18) um). The routed ECO repaired slew at the slow
   corner only, where the net met the limit.
-- tpf_900: SIGNOFF OPEN, the rows of ``signoff/pending`` alone (bench, coverage, mutants, gatesim and nine review
-  cases, all on the bench's ``directed`` run).
+- tpf_900: the checks read before its last line were open on the rows of ``signoff/pending`` alone (bench,
+  coverage, mutants, gatesim) and passed otherwise, ``electrical`` 25 of 25; its last line was not kept.
 
 That run's ``--record`` rows stood in ``runs/signoff.csv`` at 72d1c6b; this run's replace them. The routed ECO now
 ends its repair with a fast-corner step (``flow/eco.tcl``, Fast-corner slew): on every net with loads over the target
